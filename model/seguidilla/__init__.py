@@ -23,6 +23,7 @@ from .arith import (
     score_round,
     score_sum,
 )
+from .casefiles import read_case, read_hex, write_case, write_hex
 from .fp import (
     bf16_to_fraction,
     e4m3_round,
@@ -36,4 +37,16 @@ from .fp import (
     rne_fp32,
     rne_shift,
     round_rational,
+)
+from .reference import run_walk, split_cubes
+from .walk import (
+    cube_index,
+    extent_from_word,
+    extent_word,
+    key_groups,
+    key_order,
+    request_word,
+    requests,
+    serpentine,
+    window,
 )
