@@ -1,0 +1,138 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it and recomputing its budgets. Findings R1 to R10 are serious and
+m1 to m3 minor. S1 to S3 come from a second review of the plan. Each fix is
+part of :doc:`plan` and :doc:`interface`, and the last column names the bench
+run or flow report that covers the case. Results are recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - At about 240 x 180 um the macros leave the centre near 65% utilization
+       with 11 um ring channels, and only 9.5 um under the K ring for the
+       fill bus, APB logic and clock entry.
+     - Serious
+     - Utilization is defined over the placeable area, channel width comes
+       from the track count, a south strip of at least 20 um, outline about
+       258 x 193 um.
+     - Floorplan utilization report, placement congestion map
+   * - R2
+     - Reserving result credits at issue needs a FIFO of about 24 beats,
+       and with 8 beats an interior cube takes about 14,600 cycles.
+     - Serious
+     - The normalizer reads finished rows during the next query's first key
+       cube, with a 4-beat FIFO, and a row of that cube issues only after
+       its old row has been read.
+     - Bench runs ``workload`` and ``backpressure``
+   * - R3
+     - About 2,500 SRAM inputs miss the macros' 50 ps hold at FF by up to
+       90 ps when launched on the rising edge.
+     - Serious
+     - SRAM inputs are launched by falling-edge registers beside the macro
+       pins.
+     - Timing reports at SS and FF
+   * - R4
+     - The trunk from the southwest corner and the tree below it reach 280 to
+       320 ps of insertion against a 300 ps target and a 350 ps limit.
+     - Serious
+     - SLVT BUFx24 trunk with a non-default rule, one ICG level, every gated
+       net given to CTS, trial clock tree on the first placed netlist.
+     - Trial clock-tree report, timing reports at SS and FF
+   * - R5
+     - With rows back to back, row r+1 writes its first score while row r's
+       exponent lanes still read the score buffer.
+     - Serious
+     - Two score banks alternating by row.
+     - Bench runs ``workload`` and ``arith``
+   * - R6
+     - A start toggle left at 1 after a walk makes a reset of either domain
+       start an unrequested walk, and a core reset jumps the Gray count to 0.
+     - Serious
+     - Four-phase level handshakes for start and abort, BUSY and DONE_COUNT
+       held at 0 while the core-in-reset flag is seen.
+     - Bench runs ``core_reset`` and ``apb_reset``
+   * - R7
+     - A STATUS read right after a START write sees idle, so polling ends at
+       once and an EXTENT write in that window is accepted.
+     - Serious
+     - BUSY is the pending start request OR the synchronized core busy, and
+       ``apb_pready`` is 0 while the APB domain is in reset.
+     - Bench runs ``busy``, ``core_reset`` and ``apb_reset``
+   * - R8
+     - A unit whose clock gate is closed gets no edge during reset and keeps
+       its state, so the next walk can hang or emit an extra beat.
+     - Serious
+     - Each ICG enable includes the unit's reset, and the minimum reset
+       length of 8 cycles is stated with the clock running.
+     - Bench run ``core_reset`` on RTL and netlist
+   * - R9
+     - With a registered reset tree, the port handshake outputs keep their
+       values for several edges after ``rst_n`` falls, so a word can move
+       while the domain is in reset.
+     - Serious
+     - The ports close from the first reset-tree stage, ahead of the logic
+       behind them. The asynchronous gating first proposed was replaced
+       under S2.
+     - Bench runs ``core_reset`` and ``apb_reset``
+   * - R10
+     - After a core reset with K cubes outstanding, fill words already in
+       flight fill the first Q cube of the next walk.
+     - Serious
+     - ABORT stops requests, drains and drops the outstanding fills, and the
+       NoC stop is flushed with the core reset.
+     - Bench runs ``abort`` and ``core_reset``
+   * - m1
+     - A one-cycle stall moves a row's output-buffer reads onto the cycles
+       on which the previous row still writes.
+     - Minor
+     - Rows issue on even cycles only.
+     - Bench run ``backpressure``
+   * - m2
+     - Eight key cubes of one bank in a row keep it busy for 4,096 cycles,
+       not 512, and a waiting fill blocks every later fill.
+     - Minor
+     - Slot s lies in bank s mod 4 with allocation spread over the banks,
+       the bound is 8 x 512 cycles, and the next Q cube is requested first.
+     - Bench runs ``backpressure`` and ``extents``
+   * - m3
+     - Flushing P below the smallest subnormal to zero rounds 2^-9.5 to 0
+       instead of 2^-9.
+     - Minor
+     - RNE into the E4M3 subnormals, P in [0, 1].
+     - Bench run ``arith``
+   * - S1
+     - An abort while a finished cube is being read out could clear its
+       remaining beats, so the consumer takes the next walk's first beat as
+       beat 41 and misplaces every later row without error.
+     - Serious
+     - An abort delivers every query cube whose last key cube has begun,
+       keeps ``req_valid`` until accepted, and the results consumer is
+       flushed with the core reset.
+     - Bench run ``abort``
+   * - S2
+     - Asynchronous reset assertion drops ``res_valid`` at an arbitrary phase
+       of the consumer's clock, which can corrupt its FIFO although it is
+       not in reset, and no timing check covers it.
+     - Serious
+     - The reset assertion is synchronized to ``clk`` as well. The
+       port-hold register, the first reset-tree stage, closes the ports, and
+       the functional reset tree follows one stage later.
+     - Bench run ``core_reset``, timing reports at SS and FF
+   * - S3
+     - A core reset a few nanoseconds after a START clears the acknowledge
+       before pclk samples it, so the walk starts again after release.
+     - Serious
+     - The core-in-reset flag is held until pclk acknowledges it, pclk
+       clears its requests while it sees the flag, and the core ignores
+       requests while the flag is set.
+     - Bench run ``core_reset``

@@ -1,0 +1,10 @@
+===============
+Seguidilla-ATTN
+===============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review

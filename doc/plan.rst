@@ -1,0 +1,1021 @@
+=============================
+Seguidilla-ATTN specification
+=============================
+
+Seguidilla-ATTN is one attention engine of the video diffusion-transformer
+accelerator, which carries 64 of them, one per attention head in flight. It
+is hardened in ASAP7 as a flat block of about 51,000 cells and ten SRAM macros
+and runs at 1.125 GHz (889 ps) at the SS corner.
+
+The engine works on a volume of latent tokens that is divided into cubes of
+2x2x4 = 16 tokens with a head dimension of 64. Q, K and V arrive as FP8 E4M3,
+with the softmax scale and log2(e) already folded into Q. Each query cube
+attends to the 3x3x3 key cubes around it, and the window is clamped at the
+faces of the volume, so masking is by whole cubes. The engine walks the query
+cubes of the volume, requests the cubes it needs from the NoC stop, computes
+attention with the online-softmax recurrence of FlashAttention-2, and sends
+the normalized output rows as BF16 to the output-projection engine. Software
+sets the volume extents and starts the walk through APB.
+
+The ports, registers and every rule seen at them are specified in
+:doc:`interface`. This document describes how the engine computes and why it
+is built the way it is.
+
+.. code-block:: text
+
+   req_*  <-- walker --> fill unit <-- fill_*
+                  |          |
+                  v          v
+              sequencer   K ring, V ring (4 banks each), query buffer
+                  |          |
+                  +--> QK array --> softmax --> PV array <--> output buffer
+                                                                  |
+                                       res_*  <-- results FIFO <-- normalizer
+
+The array width (parameter ``ARRAY_WIDTH``, products per cycle in each array)
+sets the size of the block. The shipped configuration uses 32, and 16 is also
+supported. No result depends on the width, since every step below rounds once.
+
+
+Data formats
+============
+
+A cube is 32 words of 256 bits, and each byte is one E4M3 value. Q and K
+words hold half a token row each (32 dimensions), and a transposed-V word
+holds two dimensions over the 16 keys of the cube. The bit-exact layouts are
+in :ref:`cube-formats`.
+
+An E4M3 code ``c`` has sign ``s = c[7]``, exponent field ``e = c[6:3]`` and
+mantissa ``m = c[2:0]``. We use the integer significand ``M = 8 + m`` for
+``e != 0`` and ``M = m`` for ``e = 0`` (0 to 15), and the exponent
+``E = max(e, 1)`` (1 to 15). The value is ``(-1)^s * M * 2^(E - 10)``, and the
+largest finite value is 448. The codes 0x7F and 0xFF are NaN. A NaN in Q, K
+or V is read as +0, so the output stays finite for any input.
+
+Results are BF16 (8-bit exponent, 7-bit fraction). The intermediate values
+``s``, ``l`` and ``O`` are FP32.
+
+
+.. _arithmetic:
+
+Arithmetic
+==========
+
+Every step below is exact up to one stated rounding, and every rounding is to
+nearest with ties to even (RNE). The reference model in ``model/`` implements
+exactly these steps, and the testbench compares every result bit.
+
+Products
+--------
+
+Two E4M3 values ``a`` and ``b`` multiply into an exact fixed-point integer in
+units of 2^-18::
+
+   prod = (-1)^(sa xor sb) * (Ma * Mb) << (Ea + Eb - 2)
+
+The shift is 0 to 28 and ``|prod| < 2^36``, so a 37-bit signed value holds
+every product. The same form serves the QK array and the PV array.
+
+Score
+-----
+
+For query row ``r`` and key ``k`` the exact sum over the 64 dimensions is
+``S = sum_d prod(Q[r,d], K[k,d])``. It satisfies ``|S| < 2^42`` and is held
+as 43-bit two's complement. The score is ``s = RNE_FP32(S * 2^-18)``, rounded
+to a 24-bit significand. ``S = 0`` gives +0.0. Neither overflow nor a
+subnormal can occur here.
+
+Running maximum
+---------------
+
+For each key we take ``c_k = ceil(s_k)`` as an integer (``ceil(-0.3) = 0``,
+``ceil(2.0) = 2``) and form the cube maximum ``C`` over the 16 keys of the
+key cube. The running maximum ``M`` of the row is an integer in 27-bit two's
+complement, which is enough because ``|M| <= 2^24``.
+
+In the first key cube of a query there is no old state, so ``M_new = C`` and
+``delta = 0``. In every later key cube ``M_new = max(M_old, C)`` and
+``delta = M_new - M_old >= 0``. The rescalers use
+``delta_sat = min(delta, 255)`` in 8 bits. Because ``M`` is an integer,
+rescaling by ``2^-delta`` is a subtraction from the exponent.
+
+Exponent
+--------
+
+Each score is rounded to a fixed-point value with 12 fraction bits,
+``sx = RNE(s * 2^12)``, exactly from its FP32 value (38-bit two's complement,
+``|sx| < 2^37``). Then::
+
+   x = sx - (M_new << 12)        x <= 0
+   n = x >>> 12                  floor(x / 4096)
+   f = x - 4096 * n              0 to 4095
+
+If ``n <= -11`` the value lies below 2^-10 and ``P = 0`` (code 0x00).
+Otherwise ``i = f >> 7`` (0 to 31) selects a table interval and
+``t = f & 127`` interpolates within it. The table holds
+``T[i] = round(2^14 * 2^(i/32))``:
+
+.. list-table:: Exponent table T
+   :header-rows: 1
+   :widths: 9 13 13 13 13 13 13 13 13
+
+   * - i
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0
+     - 16384
+     - 16743
+     - 17109
+     - 17484
+     - 17867
+     - 18258
+     - 18658
+     - 19066
+   * - 8
+     - 19484
+     - 19911
+     - 20347
+     - 20792
+     - 21247
+     - 21713
+     - 22188
+     - 22674
+   * - 16
+     - 23170
+     - 23678
+     - 24196
+     - 24726
+     - 25268
+     - 25821
+     - 26386
+     - 26964
+   * - 24
+     - 27554
+     - 28158
+     - 28774
+     - 29405
+     - 30048
+     - 30706
+     - 31379
+     - 32066
+   * - 32
+     - 32768
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+The hardware stores ``T[0]`` to ``T[31]`` and the differences
+``D[i] = T[i+1] - T[i]`` (359 to 702, with ``D[31] = 702``), which is the
+32-entry table of the exponent lanes. The interpolated significand is::
+
+   mant = T[i] + RNE(D[i] * t / 128)       16384 <= mant <= 32767
+
+and the value is ``mant * 2^(n - 14)``. It is rounded once into E4M3:
+
+* For ``n >= -6`` the result is normal. We keep ``mant[14:11]`` (four bits
+  with the hidden one) and round with ``mant[10:0]``. If the rounded
+  significand reaches 16, the exponent becomes ``n + 1`` and the significand
+  8. The code is ``((n_r + 7) << 3) | (sig - 8)``. The case ``n = 0`` occurs
+  only for ``x = 0`` and gives ``P = 1.0`` (0x38).
+* For ``n <= -7`` the result is subnormal. The code is
+  ``q = RNE(mant >> (5 - n))``, a shift of 12 to 15, with ``q`` from 0 to 8.
+  The value ``q = 8`` is the code 0x08, which is the correct encoding of
+  2^-6.
+
+P is never negative, never NaN and never above 1.0.
+
+As an example, take ``s = -0.3`` (FP32 -0.30000001) in a cube with
+``M_new = 0``. Then ``sx = -1229``, ``n = -1``, ``f = 2867``, ``i = 22`` and
+``t = 51``. ``D[22] = 578`` and ``578 * 51 / 128 = 230.3``, so
+``mant = 26386 + 230 = 26616``, which is 0.81226 against the exact
+2^-0.3 = 0.81225. The top bits give 12 with a remainder of 2040 out of 2048,
+which rounds up to 13, so ``P`` is 0x35 (0.8125).
+
+Two cases check the subnormal rounding. ``x = -9.5`` gives ``n = -10``,
+``f = 2048`` and ``mant = 23170``, and ``23170 / 32768 = 0.707`` rounds to
+``q = 1``, so 2^-9.5 becomes 2^-9. ``x = -10`` gives ``mant = 16384``, which
+is exactly half of the smallest subnormal, and the tie rounds to the even
+value 0.
+
+Row sum
+-------
+
+The 16 values of P of a key cube are summed exactly in units of 2^-9. A
+value ``P`` with significand ``M_P`` and exponent ``E_P`` is
+``M_P << (E_P - 1)`` units, so the sum ``SP`` lies in 0 to 8192. The row sum
+is::
+
+   l_new = RNE_FP32(l_old * 2^-delta + SP * 2^-9)
+
+and in the first key cube of a query the ``l_old`` term is absent.
+
+Rescale rule
+------------
+
+``l`` and ``O`` are rescaled by the same rule. An FP32 value ``v`` with
+biased exponent ``ev`` times ``2^-delta`` is exact when
+``ev - delta_sat >= 1``, and the rescaler then only subtracts ``delta_sat``
+from the exponent. Otherwise, and also for ``v = +-0``, the product is taken
+as exactly 0. We chose this flush so that the rescalers need no subnormal
+shifter. A flushed term is below 2^-126, while the key cube that raised the
+maximum adds at least 0.5 to ``l``. Zero results are always +0.0.
+
+Output accumulation
+-------------------
+
+For each dimension ``d`` the PV array forms the exact sum
+``SV = sum_k prod(P[k], V[k,d])`` in units of 2^-18. It satisfies
+``|SV| < 2^31`` and is held as 32-bit two's complement. The output is::
+
+   O_new = RNE_FP32(O_old * 2^-delta + SV * 2^-18)
+
+with the rescale rule above. In the first key cube ``O_new =
+RNE_FP32(SV * 2^-18)``, and the PV array does not read ``O_old``. The sum of
+the two terms is formed exactly and rounded once. A zero result is +0.0, and
+other results never leave the FP32 normal range.
+
+Normalization
+-------------
+
+After the last key cube of a query, each output is
+``out[r,d] = RNE_BF16(O[r,d] / l[r])``, correctly rounded from the exact
+quotient. ``O = +-0`` gives +0 (0x0000), and otherwise the sign of ``out`` is
+the sign of ``O``.
+
+The divisor is never small. The key that set the running maximum has
+``c_k = M_new``, so ``s_k > M_new - 1`` and ``x >= -4096``. That key's P is
+therefore at least 0.5. The first key cube always contains such a key, and a
+later key cube that raises the maximum contains one too, while a cube that
+does not raise it (``delta = 0``) cannot lower ``l``. So ``l >= 0.5`` after
+every key cube. Every P is at most 1 and a window holds at most 432 keys, so
+``l <= 432``. The quotient therefore never leaves the BF16 normal range.
+
+Widths
+------
+
+.. list-table:: Widths of the arithmetic values
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Value
+     - Width
+     - Range
+   * - product ``prod``
+     - 37 bits signed
+     - ``|prod| < 2^36``, units of 2^-18
+   * - score sum ``S``
+     - 43 bits signed
+     - ``|S| < 2^42``
+   * - score ``s``, row sum ``l``, output ``O``
+     - FP32
+     - normal or +0
+   * - ``c_k``, ``C``, ``M``
+     - 27 bits signed
+     - ``|M| <= 2^24``
+   * - ``delta_sat``
+     - 8 bits
+     - 0 to 255
+   * - ``sx``
+     - 38 bits signed
+     - ``|sx| < 2^37``
+   * - ``f``, ``i``, ``t``
+     - 12, 5, 7 bits
+     - fraction, table index, interpolation weight
+   * - ``T[i]``, ``D[i]``
+     - 15, 10 bits
+     - 16384 to 32066, 359 to 702
+   * - ``mant``
+     - 15 bits
+     - 16384 to 32767
+   * - ``P``
+     - E4M3
+     - 0 to 1.0
+   * - ``SP``
+     - 14 bits
+     - 0 to 8192, units of 2^-9
+   * - ``SV``
+     - 32 bits signed
+     - ``|SV| < 2^31``, units of 2^-18
+   * - ``out``
+     - BF16
+     - normal or +0
+
+
+.. _walk-order:
+
+Walk, window and key-cube order
+===============================
+
+The order of the walk, of the key cubes within a query and of the requests is
+part of the function. FP32 accumulation across key cubes depends on the key
+order, and the request stream is seen at the ports.
+
+Walk
+----
+
+The extents ``X``, ``Y`` and ``Z`` (1 to 255 cubes each) come from the
+``EXTENT`` register. Query cubes are visited in serpentine order::
+
+   row_count = 0
+   for z in 0 .. Z-1:
+     ys = 0 .. Y-1 if z is even, else Y-1 .. 0
+     for y in ys:
+       xs = 0 .. X-1 if row_count is even, else X-1 .. 0
+       row_count = row_count + 1
+       for x in xs:
+         visit (x, y, z)
+
+The x direction flips on every row of the whole walk and the y direction on
+every plane, so consecutive query cubes are neighbours and the window moves
+by one cube at each step.
+
+Window
+------
+
+The window of query cube ``q`` holds every cube ``q + o`` with
+``o`` in {-1, 0, 1}^3 that lies inside the volume, which is 8 to 27 cubes in
+a volume of at least two cubes in each direction.
+
+Key-cube order
+--------------
+
+The key cubes of query ``n`` fall into three groups:
+
+* Group A holds the window cubes that are not in the window of query
+  ``n + 1``, so they leave at the next step. It is empty for the last query.
+* Group C holds the window cubes that were not in the window of query
+  ``n - 1``, so they entered at this step, and that are not in group A. It is
+  empty for the first query.
+* Group B holds the rest.
+
+The order is A, then B, then C. Within a group the cubes are sorted by their
+offset ``o = (ox, oy, oz)`` in ascending order of ``(oz, oy, ox)``, with
+``oz`` most significant.
+
+We put group A first so that the slots of the leaving cubes are released
+early in the query and the rest of the next window can be fetched into them.
+Group C comes last because its cubes were fetched most recently, which gives
+them the most time to arrive.
+
+Requests
+--------
+
+The first requests of a walk are the Q cube of query 0, then the K cube and
+the V cube of every window cube of query 0 in its key-cube order. While query
+``n`` runs, the engine requests for query ``n + 1`` its Q cube, then for
+every window cube of ``n + 1`` that is not in the window of ``n``, in the
+key-cube order of ``n + 1``, its K cube followed by its V cube. A cube that
+stays in the window is never requested again, while a cube that leaves and
+later re-enters is requested again. Free slots and the limit of eight
+outstanding requests can delay requests, but they never change their order.
+
+Worked example
+--------------
+
+Take a volume of 3x3x3 cubes. Plane z = 0 is walked (0,0,0), (1,0,0),
+(2,0,0), (2,1,0), (1,1,0), (0,1,0), (0,2,0), (1,2,0), (2,2,0). Plane z = 1
+starts at (2,2,1) and runs y downwards, so the centre cube (1,1,1) is query
+13, between (0,1,1) as query 12 and (2,1,1) as query 14.
+
+The window of query 13 is the whole volume. Query 14 no longer sees the plane
+x = 0, and query 12 did not see the plane x = 2, so the key cubes of query 13
+fall into planes. The window of query 14 is the 18 cubes with x = 1 or 2. Its
+next step goes to (2,0,1), so the six cubes with y = 2 leave, and no cube
+entered at its own step.
+
+.. list-table:: Key-cube order of queries 13 and 14 in a 3x3x3 volume
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Query
+     - Group
+     - Key cubes (x, y, z) in order
+   * - 13 (1,1,1)
+     - A
+     - (0,0,0) (0,1,0) (0,2,0) (0,0,1) (0,1,1) (0,2,1) (0,0,2) (0,1,2) (0,2,2)
+   * -
+     - B
+     - (1,0,0) (1,1,0) (1,2,0) (1,0,1) (1,1,1) (1,2,1) (1,0,2) (1,1,2) (1,2,2)
+   * -
+     - C
+     - (2,0,0) (2,1,0) (2,2,0) (2,0,1) (2,1,1) (2,2,1) (2,0,2) (2,1,2) (2,2,2)
+   * - 14 (2,1,1)
+     - A
+     - (1,2,0) (2,2,0) (1,2,1) (2,2,1) (1,2,2) (2,2,2)
+   * -
+     - B
+     - (1,0,0) (2,0,0) (1,1,0) (2,1,0) (1,0,1) (2,0,1) (1,1,1) (2,1,1)
+       (1,0,2) (2,0,2) (1,1,2) (2,1,2)
+   * -
+     - C
+     - none
+
+While query 12 runs, the engine requests Q of (1,1,1) and then K and V of the
+nine cubes of group C of query 13, in the order shown. While query 13 runs,
+it requests only the Q cube of (2,1,1), since every cube of its window is
+already resident.
+
+Slots and banks
+---------------
+
+Each ring (K and transposed V) has 32 slots of one cube. Slot ``s`` lies in
+bank ``s mod 4`` at local slot ``s / 4``, and word ``j`` of the slot is at
+macro address ``(s / 4) * 32 + j``. The K cube and the V cube of one key
+cube share a slot number. A window needs at most 27 slots, so up to five
+cubes of the next window can be fetched while the current query runs, and the
+rest as soon as the cubes of group A have released their slots. A slot is
+released after the last V read of its cube.
+
+The walker gives each new cube a free slot and rotates over the four banks
+where free slots allow, so consecutive key cubes seldom share a bank. The
+results do not depend on which slot a cube gets.
+
+Fill routing
+------------
+
+The fill unit keeps up to eight outstanding requests in request order, each
+with the destination reserved for it at request time: a K slot, a V slot or
+a half of the query buffer. Fill words arrive in request order, 32 per
+request, and word ``j`` of the oldest request is written to word ``j`` of its
+destination. The fill input register and a two-entry skid buffer sit at the
+south edge beside the fill pins, because ``fill_ready`` is driven from a
+register and one more word can arrive after it falls. When the 32nd word of
+a request has been written, the walker marks the destination filled. A key
+cube is ready for the sequencer when both its K and V cubes are filled.
+
+A fill write waits while its bank is read, because reads have priority. The
+K reads of a row take one slot, and therefore one bank, every cycle, and the
+rows of a key cube run back to back, so a key cube keeps its bank busy for
+512 cycles. In the worst case eight key cubes of one bank are processed in a
+row and a fill into that bank waits 8 x 512 = 4,096 cycles. The fill unit
+writes in request order, so a waiting write also holds back later fills, and
+``fill_ready`` falls once the skid buffer is full. This cannot deadlock. The
+sequencer reads only filled cubes, and when it waits for a fill it reads
+nothing, so the bank becomes free.
+
+The query buffer is one macro with two halves. The next Q cube is requested
+before any K or V cube of the next window and goes into the half that the
+current query does not read. A Q write waits only in the two cycles per row
+in which the current half is read.
+
+
+Pipeline
+========
+
+Units
+-----
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - APB registers (pclk)
+     - Extents, start, abort, status and completed-cube count, and the pclk
+       side of every crossing.
+   * - Crossings (clk)
+     - Core side of the start, abort and core-in-reset handshakes, busy and
+       the Gray-coded count towards pclk.
+   * - Walker
+     - Serpentine walk, window, key-cube order, slot allocation and release,
+       requests.
+   * - Fill unit
+     - Request port, fill input register and skid buffer, routing of fill
+       words to ring and query-buffer words.
+   * - Ring (K and V)
+     - Four fakeram7_256x256 banks each, bank multiplexer and ring read
+       register in the channel beside the macros.
+   * - Query buffer
+     - One fakeram7_64x256 holding two Q cubes.
+   * - Sequencer
+     - Row loop, issue on even cycles, waits for filled slots and for the
+       normalizer, free-running parity.
+   * - QK array
+     - ``ARRAY_WIDTH`` exact E4M3 products per cycle against the held Q row,
+       alignment, reduction tree, sum of the two halves of a key, FP32
+       rounding. One score every two cycles at width 32.
+   * - Softmax
+     - Two score banks of 16 FP32 alternating by row, cube maximum, integer
+       maximum per row, 16 exponent lanes, P vector, row sum per row.
+   * - PV array
+     - ``ARRAY_WIDTH`` products per cycle of the held P vector against one
+       transposed-V word, two exact 16-term sums, FP32 accumulation with
+       rescale.
+   * - Output buffer
+     - One fakeram_256x128 holding O as FP32, ``O[r, 4i .. 4i+3]`` at address
+       ``16r + i``.
+   * - Normalizer
+     - Reads finished rows and ``l[r]``, two pipelined correctly rounded
+       FP32 by FP32 dividers with BF16 results.
+   * - Results FIFO
+     - Four beats at the north edge in front of ``res_*``.
+
+The softmax holds two score banks because rows run back to back. The first
+score of row ``r + 1`` is written at about the cycle at which the 16
+exponent lanes of row ``r`` read their scores.
+
+Cycle table
+-----------
+
+For a row issued at cycle ``t`` (an even cycle), the sequencer issues the K
+reads of words 0 to 31 at cycles ``t`` to ``t + 31``. At width 16 each word
+is issued on two consecutive cycles, slice 0 and then slice 1, so the K phase
+takes 64 cycles. The two Q words of the row are read from the query buffer at
+``t`` and ``t + 1`` and arrive together with K words 0 and 1. Rows of a key
+cube follow each other with no gap.
+
+The handoff latency runs from the edge at which a K ring macro samples the
+address of the last K word of a row (cycle 0) to the edge at which the row's
+P vector is captured in the PV array's input register. The specification's
+limit is 17 cycles. The table counts edges from cycle 0, so the
+sequencer's issue of that word is at cycle -2.
+
+.. list-table:: Pipeline of the last K word of a row
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Stage
+     - Unit
+   * - -2
+     - Issue register (slot, word, tag)
+     - sequencer
+   * - -1
+     - Ring channel address register
+     - ring
+   * - -0.5
+     - Falling-edge SRAM input register
+     - ring
+   * - 0
+     - Macro samples the address
+     - ring bank
+   * - 1
+     - Bank multiplexer, ring read register
+     - ring channel
+   * - 2
+     - Transport register at the array
+     - QK array
+   * - 3 to 5
+     - Products and alignment, reduction tree, final adder
+     - QK array
+   * - 6
+     - Sum of the two halves of the key
+     - QK array
+   * - 7
+     - FP32 rounding, score
+     - QK array
+   * - 8 to 9
+     - Cube maximum, integer running maximum
+     - softmax
+   * - 10 to 12
+     - ``s - M``, table and interpolation, E4M3 rounding, output register
+     - softmax
+   * - 13
+     - P vector captured at the PV array input
+     - PV array
+   * - 21
+     - Output-buffer macro samples the write of the row's first O word
+     - PV array, output buffer
+
+Cycles 0, 1, 2, 12 and 13 are fixed by the interfaces between units
+(``RING_LATENCY = 4`` from issue to transport register, ``QK_TO_P = 11`` from
+the transport register to the PV input). The split of cycles 3 to 12 is the
+planned one, and the QK array and softmax may move work between those cycles.
+The handoff is 2 + 11 = 13 cycles against the limit of 17, which leaves four
+cycles for wire stages if placement shows they are needed. The testbench
+measures it through the macro models (FIGURE ``handoff_cycles``, the largest
+value seen in a run), and its value is to be measured.
+
+The sequencer issues V word 0 of a row ``V_OFFSET`` cycles after K word 0 of
+the same row, with ``V_OFFSET = (32 * SLICES - 1) + QK_TO_P``, which is 42 at
+width 32 and 74 at width 16 (``SLICES = 32 / ARRAY_WIDTH``). V word 0 then
+enters the PV transport register at the edge at which the P vector enters
+the PV input register, so the PV array needs no buffering. No stage after the
+issue point stalls.
+
+Issue rule
+----------
+
+The sequencer issues a row only in an even cycle, which is a cycle in which
+its free-running ``parity`` register reads 0. K word 0 of every row therefore
+has the same parity. A row is issued when:
+
+* the K and V cubes of its key cube are completely filled,
+* the Q cube of its query is completely filled, and
+* in the first key cube of every query except the first of the walk, the
+  normalizer has read that row of the previous query.
+
+Key cubes and query cubes follow each other with no gap when these hold.
+After an abort the sequencer issues no new row, except that a key cube that
+is the last of its query is issued to its end.
+
+Output buffer parity
+--------------------
+
+The output buffer is one single-port macro that the PV array both reads and
+writes. The PV array updates two dimensions per cycle at width 32, so each O
+word of four dimensions is read once and written once every two cycles.
+Every path after the issue point has a fixed latency, and rows issue only on
+even cycles, so the PV array's reads reach the macro on even cycles and its
+writes on odd cycles. A stall of odd length before a row cannot move the
+reads onto the write cycles of the previous row.
+
+In the first key cube of a query the PV array writes without reading, and
+the normalizer reads the finished rows of the previous query on the even
+cycles that the PV array leaves free. After the last query of a walk the
+normalizer has the even cycles to itself.
+
+Normalizer and results FIFO
+---------------------------
+
+The normalizer reads row ``r`` of the finished query, 16 O words on 16 even
+cycles, and takes ``l[r]`` from the softmax with it. The next query's first
+key cube overwrites ``l[r]`` and ``O`` of row ``r``, which is why row ``r``
+of that cube is issued only after the normalizer has read the row. Two
+dividers produce four quotients every two cycles, which is one beat of eight
+BF16 values every four cycles and one row of eight beats every 32 cycles,
+the same rate at which rows issue.
+
+The results FIFO is four beats deep and covers the normalizer pipeline only.
+When it is full, the normalizer stops reading. With ``res_ready`` held low,
+the first key cube of the next query waits at the issue rule above, and
+nothing in flight is lost.
+
+Throughput
+----------
+
+An interior query cube has 27 key cubes of 16 rows, and each row takes 32
+cycles of K reads at width 32, so it needs 27 x 512 = 13,824 cycles of array
+work. The specification's limit is 14,500 cycles, which leaves 676 cycles of
+overhead per query cube.
+
+Rows, key cubes and query cubes follow each other without idle cycles when
+their data is present. The overhead comes from the query boundary. The PV
+reads of the last key cube occupy every even cycle of the output buffer until
+the V phase of row 15 ends, about 80 cycles after row 15 is issued. Only then
+can the normalizer read row 0, and row 0 of the next query waits for it. We
+estimate about 80 cycles per query cube for this wait. From then on the
+normalizer stays one row ahead of the issue. Fill writes do not slow the
+reads, because reads have priority. Fills stall the issue only if the NoC
+stop answers too slowly. A query needs at most 9 new cubes, 608 fill words
+in about 13,800 cycles, and five of the nine can be fetched a full query
+ahead.
+
+The expected figure is therefore about 13,900 cycles per interior query
+cube. The testbench's workload run measures it (FIGURE ``cube_cycles``, with
+``res_ready`` held high), and its value is to be measured. At width 16 every
+cycle count doubles.
+
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+``clk`` (889 ps) drives the whole core. It enters at the southwest corner at
+the spine tap shared with the neighbouring engine. ``pclk`` (10 ns,
+asynchronous to ``clk``) drives only the APB registers and the pclk side of
+the crossings, which sit in the south strip near the same corner.
+
+All core logic is on the rising edge of ``clk``, except the registers that
+drive the SRAM inputs (address, chip enable, write enable, write data). These
+are falling-edge registers inside the SRAM wrappers, placed beside the macro
+pins. The macros need 50 ps of hold (55 ps derated), while a flip-flop's
+clock-to-output at FF is about 30 ps, so a rising-edge launch would need hold
+cells on about 2,500 macro inputs. A falling-edge launch meets hold by half
+a period and leaves about 300 ps for the macro setup path.
+
+Reset structure
+---------------
+
+``rst_n`` enters a two-flop synchronizer in the ``clk`` domain that asserts
+and releases synchronously. We do not assert asynchronously, because an
+asynchronous assertion would drive the port outputs at an arbitrary phase of
+the neighbour's clock. The synchronizer output ``core_rst_sync`` feeds the
+``port_hold`` register, which is the first stage of the reset tree. It closes
+the ports. ``req_valid``, ``fill_ready`` and ``res_valid`` are cleared and
+the internal accept terms are gated at the edge at which ``port_hold``
+rises, so a transfer is either completed on both sides of a port or not at
+all. The functional reset tree follows ``port_hold`` by at least one more
+register stage, replicated with one flop per major unit. The ports are thus
+closed at or before the edge at which any logic behind them is reset, and
+they open only after that logic has left reset.
+
+Inside the core the reset is synchronous and active high. Control registers
+take it, and datapath registers have no reset. The APB domain has the same
+kind of synchronizer in ``pclk``, and ``apb_pready`` is 0 while that domain
+is in reset.
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles with the clock
+running. Two cycles pass the synchronizer, one sets ``port_hold``, one loads
+the reset tree and one applies the reset to the units. The clock-gate
+enables take the reset into account one edge later, and the rest is margin.
+The exact timing at the ports is in :ref:`resets`.
+
+Crossings
+---------
+
+Start and abort are four-phase level handshakes. The pclk side holds
+``start_req`` until it sees the synchronized ``start_ack``. The core raises
+``start_ack`` when it accepts the start and drops it when it sees
+``start_req`` low. Abort works the same way with ``abort_req`` and
+``abort_ack``. A reset of either side clears a level, and a cleared level
+never looks like a new request.
+
+The core keeps a core-in-reset flag, ``core_rst_flag``. The core reset sets
+it, and the core clears it only when it sees the synchronized acknowledge
+``rst_flag_ack`` from the pclk side, so even a reset much shorter than a
+pclk period is seen in pclk. While the pclk side sees the flag, it clears
+``start_req`` and ``abort_req``, refuses START, and shows ``BUSY`` and
+``DONE_COUNT`` as 0. It raises ``rst_flag_ack`` only after the requests have
+been cleared. While the flag is set, the core ignores both requests. A core
+reset therefore always ends with the pclk side having dropped any pending
+request before the core looks at requests again, so a walk never starts
+unrequested.
+
+The completed-cube count is kept in the core as a 24-bit Gray code,
+synchronized by two flops in pclk and converted back. Three ordering rules
+keep the multi-bit count consistent in pclk:
+
+* The flag is set at least one ``clk`` edge before the reset clears the count
+  and busy, so the mask in pclk arrives no later than the jump to 0.
+* At a start the core clears the count and raises busy no later than the edge
+  at which it raises ``start_ack``, and the pclk side shows ``DONE_COUNT`` as
+  0 while ``start_req`` is set.
+* At the end of a walk, busy falls at least one ``clk`` edge after the last
+  update of the count, so a read that sees ``BUSY = 0`` sees the final count.
+
+``EXTENT`` is a pclk register that cannot change while ``BUSY`` reads 1,
+which includes the time ``start_req`` is pending, so the core samples it once
+when it accepts a start.
+
+Clock gating
+------------
+
+The QK array, softmax, PV array, normalizer and walker run on gated clocks
+from integrated clock-gate cells (``ICGx*_ASAP7_75t_*``) behind the
+``clock_gate`` wrapper in the top module. Each enable is the registered
+``unit busy OR input arriving next cycle``, ORed with the unit's reset, so
+that gated flip-flops see clock edges while in reset. Without that term, a
+unit whose gate was closed would keep its state through a reset, and a
+random valid bit at power-up would become an extra result beat. The ICG test
+enable is ``scan_en``.
+
+Scan
+----
+
+The block uses full scan with 8 chains (``SCAN_CHAINS``). Chains 0 to 6 are
+on ``clk`` and chain 7 is on ``pclk``, so no chain mixes clock domains. Every
+flip-flop is a scan flip-flop except the first two stages of each
+synchronizer. The falling-edge SRAM input registers (SDFL cells) are placed
+at the start of their chains, so the shift loses no bit. ``test_mode = 1``
+bypasses the reset synchronizers, so the tester drives the reset directly,
+and ``scan_en = 1`` opens every clock gate. Shift runs at 200 MHz on both
+clocks. The RTL declares ``scan_in`` and ``scan_out`` and ties ``scan_out``
+low, and the flow stitches the chains. The chain lengths are to be measured
+after scan insertion.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of about 4:3 at 46% starting utilization, as the
+specification requires. We define the starting utilization as the
+standard-cell area of the synthesized, scan-inserted netlist over the
+placeable core area, which is the core less the macros, their halos and the
+ring pin channels. The centre, where the arrays are, then starts at about
+46%.
+
+.. code-block:: text
+
+   north: res_*                     output buffer
+   +------------------------------------------------------------------+
+   | K ring block  |      normalizer, results FIFO      | V ring block  |
+   | [K1 | ch | K3]|  QK array  |  softmax  | PV array  |[V3 | ch | V1] |
+   | [K0 | ch | K2]|                                    |[V2 | ch | V0] |
+   | APB, clk root |  query buffer, fill and request    |               |
+   +------------------------------------------------------------------+
+   west: apb_*, clk, pclk, test                south: fill_*, req_*
+
+The macros take 25,305 um\ :sup:`2`: eight fakeram7_256x256 of 33.25 x
+84.0 um, the fakeram7_64x256 of 33.25 x 46.8 um and the fakeram_256x128 of
+16.72 x 84.0 um. The floorplan script computes the outline from the netlist's
+cell area and records it. For the estimate of 8,000 um\ :sup:`2` of cells the
+sizes come out as follows.
+
+.. list-table:: Main floorplan sizes at 8,000 um2 of cells
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Item
+     - Size
+     - Derivation
+   * - Ring pin channel
+     - 11.2 um wide
+     - 535 vertical wires at 48 usable tracks per um
+   * - Ring block
+     - 77.7 x 169.5 um
+     - 2 x 33.25 + 11.2 wide, 2 x 84 high with a 1.5 um gap
+   * - South strip
+     - 20 um
+     - fill bus, APB logic, clock entry, west pins
+   * - Core margin, macro halo
+     - 2 um, 2 um
+     - planning values
+   * - Core
+     - 254.0 x 189.5 um
+     - 46% over the placeable area at 4:3
+   * - Die
+     - 258.0 x 193.5 um
+     - core plus margin
+   * - Centre between the ring halos
+     - 94.6 um wide
+     - 254.0 - 2 x 77.7 - 2 x 2
+   * - Blocked area
+     - 30,734 um\ :sup:`2`
+     - ring blocks 26,340, output and query buffers with halos 3,716, ring
+       halos 678
+   * - Placeable area
+     - 17,399 um\ :sup:`2`
+     - 48,133 - 30,734
+
+At 9,000 um\ :sup:`2` of cells the same rules give about 266 x 200 um. The
+ring blocks and the south strip set a minimum core height of 189.5 um, so a
+netlist below about 8,000 um\ :sup:`2` keeps that height and the outline
+becomes a little narrower than 4:3. The cell area is to be measured at first
+synthesis, and the final outline and utilization come from the floorplan
+script's report.
+
+Ring blocks
+-----------
+
+Each ring is a 2x2 block of macros against its die edge, K on the west and V
+on the east. The outer column is mirrored, so the pins of all four macros
+face the channel between the columns. The lower macro of each column is
+flipped vertically, so the read-data pins of the lower and upper macros lie
+next to each other in the middle of the channel. The bank multiplexer, the
+ring read register, the fill write register and the bank address registers
+sit in the channel. Each ring therefore sends 256 registered wires to the
+centre instead of 1,024. They cross the inner column on M6, with M5 and M7
+for the vertical legs, and need about 22 um of the column's height.
+
+The channel width comes from the track count. At the junction of the lower
+and upper macro pairs about 535 wires run vertically: 256 read bits, the
+256-bit fill bus to the upper pair, and address and control. M3, M5 and M7
+give 64 tracks per um, of which we count 48 as usable, so the channel needs
+535 / 48 = 11.2 um.
+
+South strip and centre
+----------------------
+
+The ring blocks leave a strip of 20 um along the south edge. The fill bus
+reaches the open south ends of the channels there, in about 6 um of the
+strip on M2, M4 and M6. The APB logic and the clock entry sit in its west
+part. The fill input register sits at the south edge beside the fill pins.
+
+The QK array is placed west of the centre, near the K ring, and the PV array
+east of the centre, near the V ring, with the softmax between them. The query
+buffer is at the south centre, and the output buffer, normalizer and results
+FIFO are at the north centre. The floorplan script sets the halos, channel
+widths and soft blockages from queries on the macro masters, and taps reach
+every row beside the macros.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - South
+     - ``fill_*``, ``req_*``
+     - 292
+     - centre, M5 and M7, about 56 um at 0.384 um pitch per layer
+   * - North
+     - ``res_*``
+     - 130
+     - above the output buffer, M5 and M7, about 25 um
+   * - West
+     - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - 103
+     - in the south strip, M4 and M6, about 10 um at 0.192 um pitch,
+       ``clk`` lowest at the southwest corner
+
+Port budgets
+------------
+
+The specification's port budgets are 400 ps of input and output delay on
+fill and request, 355 ps on results and 5 ns on APB. An output therefore has
+889 - 25 - 400 = 464 ps (509 ps for results) for clock insertion,
+clock-to-output and the wire to the pin. With the planned insertion delay of
+300 ps, only 164 ps remain (209 ps for results), so every port input and
+output is registered beside its pin.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. A trunk of SLVT BUFx24 repeaters
+runs on M6 and M7 with a non-default rule, about 130 um east along the south
+strip and 95 um north to the centre of the logic. We estimate 80 ps for the
+trunk at SS and 200 to 240 ps for three buffer levels, one ICG and a leaf
+driver below it, so 280 to 320 ps in total. CTS builds the tree below the
+trunk with SLVT clock buffers and one ICG level, and every gated clock net
+is given to CTS so that gated branches are balanced. The SRAM clock pins are
+on the register tree. The targets are 300 ps of insertion delay and 60 ps of
+skew, against limits of 350 ps and 80 ps. A trial clock tree is built on the
+first placed netlist, before the floorplan is settled, and the figures are
+to be measured by it.
+
+
+Power grid
+==========
+
+The static drop budget is 3% per rail at the typical corner, which is 21 mV
+of 0.7 V on each of VDD and VSS. The block is flat, so the whole budget
+applies at this level. The analysis adds 2.0 mW for each fakeram7_256x256,
+1.0 mW for the query buffer and 1.2 mW for the output buffer (18.2 mW in
+total) to the power of the workload run.
+
+M1 and M2 carry the follow-pin rails. M5 and M6 straps cover the
+standard-cell area only as densely as the budget needs, to keep M5 to M7 for
+signals. At an estimated 35 mW of logic, an M5 pitch of 10 to 12 um in the
+centre drops about 13 mV, while 20 um would drop about 23 mV. M7 straps are
+placed only where they stitch to M8, and an M8 and M9 mesh carries the
+current. The macros' M4 power pins are joined by a macro grid on M5 and M6.
+Signals are routed on M1 to M7 only. The logic power and the drop are to be
+measured from the workload's activity.
+
+
+Budgets
+=======
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Budget
+     - Plan
+     - Measured
+   * - Cells
+     - About 51,000 at width 32: QK array 14k, PV array 15k, softmax 11k,
+       normalizer and results FIFO 4k, walker, sequencer, fill unit and rings
+       with their falling-edge SRAM input registers 6k, APB and crossings 1k.
+     - To be measured at first synthesis
+   * - Setup
+     - 889 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% derates on cells
+       and nets, 10% on the macros, whose timing has a typical view only
+     - To be measured
+   * - Hold
+     - SS and FF, 8 ps uncertainty, SRAM inputs launched on the falling edge
+     - To be measured
+   * - Ring read path
+     - Macro clock-to-output 218 ps (240 ps derated), bank multiplexer and
+       setup within one cycle into the ring read register
+     - To be measured
+   * - Ports
+     - Fill and request 400 ps, results 355 ps, APB 5 ns, registered at the
+       pins
+     - To be measured
+   * - Vt
+     - LVT base, SLVT at most 32% of cells
+     - To be measured
+   * - Clock
+     - Insertion 300 ps, skew 60 ps (limits 350 ps, 80 ps)
+     - To be measured
+   * - IR drop
+     - At most 21 mV per rail at the typical corner
+     - To be measured
+   * - Throughput
+     - Interior query cube at most 14,500 cycles at width 32, about 13,900
+       expected
+     - To be measured
+   * - Handoff
+     - At most 17 cycles, 13 planned
+     - To be measured
+   * - Routing
+     - No global-routing overflow, signals on M1 to M7
+     - To be measured
+
+The macro timing rests on the kit's typical-only SRAM models, so the ring
+read path and the macro setup and hold figures are estimates until a corner
+model is available.
