@@ -133,6 +133,6 @@ run or flow report that covers the case. Results are recorded with the runs.
        before pclk samples it, so the walk starts again after release.
      - Serious
      - The core-in-reset flag is held until pclk acknowledges it, pclk
-       clears its requests while it sees the flag, and the core ignores
-       requests while the flag is set.
+       clears its pending requests when it sees the flag, and the core
+       ignores requests until the acknowledge has risen and fallen again.
      - Bench run ``core_reset``

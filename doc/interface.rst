@@ -306,8 +306,8 @@ unmapped.
      - 1
      - None.
    * - Write ``CTRL`` with START, while the core is in reset
-     - 1
-     - None.
+     - 0
+     - Held, and the walk starts once the core has left reset.
    * - Write ``CTRL`` with START and ABORT
      - 1
      - None.
@@ -340,7 +340,8 @@ unmapped.
      - None.
 
 "While the core is in reset" means while the APB side sees the core-in-reset
-flag, which :ref:`resets` bounds.
+flag, which :ref:`resets` bounds. ``BUSY`` reads 0 then, unless a START has
+been written in that time.
 
 BUSY is 1 from a START write until the walk is complete. It is the OR of
 the start request that the core has not yet acknowledged and the core's
@@ -416,12 +417,12 @@ after it changes.
 
    * - Edge
      - Event
-   * - 3 after the fall
-     - The ports close. ``req_valid``, ``fill_ready`` and ``res_valid`` are
-       0 after this edge, and no transfer completes at a later edge until
-       the release. A transfer can still complete at this edge, and it then
-       counts on both sides.
-   * - 5 after the fall
+   * - 4 after the fall
+     - The ports have closed at this edge at the latest. ``req_valid``,
+       ``fill_ready`` and ``res_valid`` are 0 after it, and no transfer
+       completes at a later edge until the release. A transfer that
+       completes at or before the closing edge counts on both sides.
+   * - After the closing edge
      - The logic behind the ports takes its reset values.
    * - 4 after the rise
      - No transfer completes before this edge. The ports reopen only after
@@ -436,15 +437,19 @@ withdrawn. The NoC stop and the results consumer must be flushed by the
 same reset (see :ref:`integration`).
 
 The APB side keeps running and answers every access with ``apb_pready = 1``.
-``EXTENT`` keeps its value. A pending START or ABORT is cleared, and a START
-written before the reset never starts a walk after it. From at most five
-pclk cycles after ``rst_n`` falls until the core has left reset and the APB
-side has seen it, ``STATUS`` and ``DONE_COUNT`` read 0 and a START is
-refused with ``apb_pslverr = 1``. This window ends at most eight pclk cycles
-after ``rst_n`` rises. A START in the first access after a core reset can
-therefore be refused, and software repeats it. After the window ``BUSY`` and
-``DONE_COUNT`` read 0, and a START works normally with the ``EXTENT`` written
-before the reset.
+``EXTENT`` keeps its value. The APB side sees the reset at most five pclk
+cycles after ``rst_n`` falls. It then clears a pending START or ABORT, so a
+START written before the reset never starts a walk after it. From then until
+the core has left reset and the APB side has seen it, ``STATUS`` and
+``DONE_COUNT`` read 0. This window ends at most eight pclk cycles after
+``rst_n`` rises.
+
+A START written in this window, including the first access after the reset,
+is accepted and held. ``BUSY`` then reads 1, and the walk starts with the
+current ``EXTENT`` once the core has left reset. A START written between the
+fall of ``rst_n`` and the moment the APB side sees the reset is either
+cleared with the pending requests or held, and ``BUSY`` shows which. After
+the reset, with no START held, ``BUSY`` and ``DONE_COUNT`` read 0.
 
 APB reset alone
 ---------------
@@ -465,10 +470,9 @@ Both resets
 -----------
 
 When both domains are reset together, for example at power-up, every
-register takes its reset value. The release order is free. A START is
-refused until both domains have left reset and the APB side has seen the
-core leave reset, which is at most eight pclk cycles after the later of the
-two releases.
+register takes its reset value. The release order is free. A START written
+after the APB domain has left reset and before the core has is held, and
+the walk starts once the core has left reset.
 
 
 Requests that meet
@@ -512,8 +516,9 @@ Requests that meet
        is aborted under the rules above. In both cases ``DONE_COUNT`` gives
        the number of delivered query cubes once ``BUSY`` reads 0.
    * - START as a core reset begins
-     - No walk starts after the reset. A START accepted just before the APB
-       side sees the reset is dropped, and ``BUSY`` reads 0 from then on.
+     - A START completed before ``rst_n`` fell never starts a walk after the
+       reset. A START written after that is either cleared, and ``BUSY``
+       reads 0, or held until the core has left reset, and ``BUSY`` reads 1.
    * - START or ABORT as an APB reset begins
      - It takes effect if its access completed before ``presetn`` fell.
    * - Read of ``DONE_COUNT`` as it increments

@@ -647,8 +647,10 @@ dividers produce four quotients every two cycles, which is one beat of eight
 BF16 values every four cycles and one row of eight beats every 32 cycles,
 the same rate at which rows issue.
 
-The results FIFO is four beats deep and covers the normalizer pipeline only.
-When it is full, the normalizer stops reading. With ``res_ready`` held low,
+The results FIFO is four beats deep, counting the ``res_data`` register. The
+normalizer reserves a place in it before it reads the first O word of a
+beat, so a beat never waits inside the divider pipeline, and the normalizer
+stops reading when no place is free. With ``res_ready`` held low,
 the first key cube of the next query waits at the issue rule above, and
 nothing in flight is lost.
 
@@ -705,10 +707,10 @@ and releases synchronously. We do not assert asynchronously, because an
 asynchronous assertion would drive the port outputs at an arbitrary phase of
 the neighbour's clock. The synchronizer output ``core_rst_sync`` feeds the
 ``port_hold`` register, which is the first stage of the reset tree. It closes
-the ports. ``req_valid``, ``fill_ready`` and ``res_valid`` are cleared and
-the internal accept terms are gated at the edge at which ``port_hold``
-rises, so a transfer is either completed on both sides of a port or not at
-all. The functional reset tree follows ``port_hold`` by at least one more
+the ports by clearing the ``req_valid``, ``fill_ready`` and ``res_valid``
+registers. The internal accept terms are gated no earlier than those
+registers fall, so a transfer is either completed on both sides of a port or
+not at all. The functional reset tree follows ``port_hold`` by at least one more
 register stage, replicated with one flop per major unit. The ports are thus
 closed at or before the edge at which any logic behind them is reset, and
 they open only after that logic has left reset.
@@ -737,20 +739,22 @@ never looks like a new request.
 The core keeps a core-in-reset flag, ``core_rst_flag``. The core reset sets
 it, and the core clears it only when it sees the synchronized acknowledge
 ``rst_flag_ack`` from the pclk side, so even a reset much shorter than a
-pclk period is seen in pclk. While the pclk side sees the flag, it clears
-``start_req`` and ``abort_req``, refuses START, and shows ``BUSY`` and
-``DONE_COUNT`` as 0. It raises ``rst_flag_ack`` only after the requests have
-been cleared. While the flag is set, the core ignores both requests. A core
-reset therefore always ends with the pclk side having dropped any pending
-request before the core looks at requests again, so a walk never starts
-unrequested.
+pclk period is seen in pclk. When the pclk side first sees the flag, it
+clears ``start_req`` and ``abort_req`` and raises ``rst_flag_ack``. While it
+sees the flag, it shows the core's busy and ``DONE_COUNT`` as 0. The core
+ignores both requests until it has seen the acknowledge rise and fall again,
+which happens only after the pclk side has seen the flag clear. The requests
+cleared at the first sight of the flag have long reached the core by then,
+so a walk never starts from a request written before the reset. A START
+written while the flag is seen is a new request, and the pclk side holds it
+until the core has left reset.
 
 The completed-cube count is kept in the core as a 24-bit Gray code,
 synchronized by two flops in pclk and converted back. Three ordering rules
 keep the multi-bit count consistent in pclk:
 
-* The flag is set at least one ``clk`` edge before the reset clears the count
-  and busy, so the mask in pclk arrives no later than the jump to 0.
+* The flag is set at least one ``clk`` edge before the reset clears the count,
+  so the mask in pclk arrives no later than the jump to 0.
 * At a start the core clears the count and raises busy no later than the edge
   at which it raises ``start_ack``, and the pclk side shows ``DONE_COUNT`` as
   0 while ``start_req`` is set.
