@@ -11,7 +11,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from seguidilla import run_walk, score_fixed, score_round, write_case  # noqa: E402
 from seguidilla.arith import E4M3_UNITS  # noqa: E402
-from seguidilla.walk import cube_index  # noqa: E402
 
 GENERATOR = "model/make_cases.py"
 CUBE_ROWS = 16

@@ -30,7 +30,6 @@ from .fp import (
     e4m3_to_fraction,
     fp32_fields,
     fp32_from_float,
-    fp32_pack,
     fp32_to_dyadic,
     fp32_to_fraction,
     rne_bf16_quotient,

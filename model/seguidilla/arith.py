@@ -135,11 +135,6 @@ def exp_lane(sx, maximum):
 
 # Row sum and running sum
 
-def p_units(code):
-    """P in units of 2^-9."""
-    return E4M3_UNITS[code]
-
-
 def row_sum(p_codes):
     """SP in units of 2^-9."""
     return sum(E4M3_UNITS[code] for code in p_codes)

@@ -39,10 +39,6 @@ def fp32_fields(bits):
     return bits >> 31, (bits >> 23) & 0xFF, bits & 0x7FFFFF
 
 
-def fp32_pack(sign, exponent, fraction):
-    return (sign << 31) | (exponent << 23) | fraction
-
-
 def fp32_to_dyadic(bits):
     """Exact value of a finite FP32 pattern as (integer, exponent): value = integer * 2^exponent."""
     sign, exponent, fraction = fp32_fields(bits)

@@ -4,6 +4,7 @@ from operator import mul
 
 from .arith import (
     E4M3_UNITS,
+    cube_maximum,
     exp_lane,
     fp32_ceil,
     l_update,
@@ -78,7 +79,7 @@ def query_row(q_row, key_cubes, trace=None):
 
         # running maximum
         ceilings = [fp32_ceil(score) for score in scores]
-        maximum, delta, delta_sat = running_maximum(maximum, max(ceilings), first)
+        maximum, delta, delta_sat = running_maximum(maximum, cube_maximum(ceilings), first)
 
         # exponent lanes and row sum
         p_codes = [exp_lane(score_fixed(score), maximum) for score in scores]
