@@ -1164,12 +1164,20 @@ module seguidilla_attn_tb;
     add_walk("x1y2z1 after the reset that followed a START");
 
     // START just after rst_n falls: BUSY shows whether it was cleared or held
-    add(STEP_START, "x1y2z1 started as a core reset begins", 0, 0);
-    add(STEP_RST_LOW, "", 0, 1000);
+    add(STEP_RST_LOW);
+    add(STEP_START, "x1y2z1 started as a core reset begins", 0);
     add(STEP_WAIT_CYCLES, "", 90);
     add(STEP_NOTE_HELD_START, "x1y2z1 started as a core reset begins");
     add(STEP_RST_HIGH, "", 10);
     add(STEP_FINISH_IF_HELD, "x1y2z1 started as a core reset begins");
+
+    // START in the middle of a core reset: held, and the walk runs after it
+    add(STEP_WAIT_CYCLES, "", 200);
+    add(STEP_RST_LOW);
+    add(STEP_WAIT_CYCLES, "", 90);
+    add(STEP_START, "x1y2z1 started during a core reset", 1);
+    add(STEP_RST_HIGH, "", 10);
+    add(STEP_FINISH, "x1y2z1 started during a core reset");
 
     // Reset in the middle of a fill, before any result
     add(STEP_CASE, "x2y2z2");
@@ -1415,6 +1423,7 @@ module seguidilla_attn_tb;
         logic [31:0] status;
         apb_read(ADDR_STATUS, status, {step.text, ": STATUS in the core reset"});
         start_held = status[0];
+        walk_active = start_held;
         note($sformatf("%s: the START was %s", step.text, start_held ? "held" : "cleared"));
       end
 
