@@ -258,7 +258,8 @@ module seguidilla_attn_tb;
     case_z = case_extent[23:16];
     case_cubes = case_x * case_y * case_z;
     if (case_cubes == 0 || case_cubes > MAX_CUBES) begin
-      fail($sformatf("case %s: extent %06h outside what the bench holds (1 to %0d cubes)", name, case_extent, MAX_CUBES));
+      fail($sformatf("case %s: extent %06h outside what the bench holds (1 to %0d cubes)", name, case_extent,
+                     MAX_CUBES));
     end
     case_beats = case_cubes * BEATS_PER_CUBE;
 
@@ -486,7 +487,8 @@ module seguidilla_attn_tb;
     new_request = req_valid === 1'b1 && (!req_valid_last || req_ready_last);
     if (!core_reset_disturbed && new_request && abort_cycle >= 0 &&
         longint'(cycle) > abort_cycle + ABORT_SYNC_CYCLES) begin
-      fail($sformatf("%s: new request %08h %0d cycles after the ABORT", walk_label, req_data, longint'(cycle) - abort_cycle));
+      fail($sformatf("%s: new request %08h %0d cycles after the ABORT", walk_label, req_data,
+                     longint'(cycle) - abort_cycle));
     end
 
     // Accepted requests: the NoC stop drops those taken while it is in reset
@@ -901,8 +903,8 @@ module seguidilla_attn_tb;
       high = started + 1;
     end
     if (delivered < low || delivered > high) begin
-      fail($sformatf("%s: %0d query cubes delivered after the ABORT; %0d had beats out and %0d to %0d rows were issued, so %0d to %0d expected",
-                     what, delivered, started, rows_low, rows_high, low, high));
+      fail($sformatf({"%s: %0d query cubes delivered after the ABORT; %0d had beats out and %0d to %0d rows were",
+                      " issued, so %0d to %0d expected"}, what, delivered, started, rows_low, rows_high, low, high));
     end
     if (expected_cubes >= 0 && delivered != expected_cubes) begin
       fail($sformatf("%s: %0d query cubes delivered after the ABORT, %0d expected", what, delivered, expected_cubes));
