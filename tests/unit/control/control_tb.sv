@@ -340,6 +340,7 @@ module control_tb;
   int     descriptor_count = 0;
   int     cube_count = 0;
   int     row_count = 0;
+  int     rows_after_abort = 0;
   longint walk_start_cycle = 0;
 
   task automatic fail(input string text);
@@ -554,6 +555,7 @@ module control_tb;
         v_row.start_cycle = cycle;
         v_rows.push_back(v_row);
         row_count++;
+        if (abort_seen) rows_after_abort++;
         k_count = 0;
       end else begin
         k_count = k_count + 1;
@@ -734,6 +736,7 @@ module control_tb;
     descriptor_count = 0;
     cube_count = 0;
     row_count = 0;
+    rows_after_abort = 0;
     first_rows_issued = 0;
     abort_seen = 1'b0;
     current_active = 1'b0;
@@ -776,6 +779,7 @@ module control_tb;
     // End state
     if (!seq_idle || !fill_idle || req_valid || answers.size() != 0) fail("walk ended with work outstanding");
     if (kc_valid || rq_valid || slot_ready != 0 || qhalf_ready != 0 || walk_aborting) fail("walker outputs not idle after the walk");
+    if (abort_seen && current_active && current.last && current_row != 16) fail("last key cube not completed after the abort");
     if (!abort_seen) begin
       if (request_count != expected_requests.size()) fail($sformatf("%0d requests, expected %0d", request_count, expected_requests.size()));
       if (descriptor_count != expected_descriptors.size()) fail($sformatf("%0d descriptors, expected %0d", descriptor_count, expected_descriptors.size()));
@@ -787,7 +791,7 @@ module control_tb;
     end
     $write("walk %0d: extent %0dx%0dx%0d, %0d cycles, %0d requests, %0d cubes, longest query %0d cycles",
            index, extent[7:0], extent[15:8], extent[23:16], cycle - walk_start_cycle, request_count, cube_count, longest);
-    if (abort_seen) $write(", aborted");
+    if (abort_seen) $write(", aborted, %0d rows issued after the abort", rows_after_abort);
     $write("\n");
   endtask
 

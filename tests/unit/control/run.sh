@@ -80,7 +80,7 @@ run extents_axes w32 +walk0=$w/x1y1z2 +walk1=$w/x2y2z2 +walk2=$w/x5y1z1
 run cube3_fast w32 +walk0=$w/x3y3z3 +fill_latency=0
 run cube3_stalls w32 +walk0=$w/x3y3z3 +seed=7 +request_stall=60 +fill_gap=50 +fill_latency=200 +norm_delay=40 +norm_interval=90
 run walk_4x3x2 w32 +walk0=$w/x4y3z2 +walk1=$w/x1y4z3 +seed=3 +fill_gap=20 +request_stall=20 +fill_latency=60
-run abort_restart w32 +walk0=$w/x3y3z3 +abort0=9000 +walk1=$w/x2y2z2 +walk2=$w/x4y3z2 +abort2=30000 +seed=5 +fill_gap=30 +fill_latency=100
+run abort_restart w32 +walk0=$w/x3y3z3 +abort0=9000 +walk1=$w/x2y2z2 +abort1=4300 +walk2=$w/x4y3z2 +abort2=30000 +seed=5 +fill_gap=30 +fill_latency=100
 run abort_early w32 +walk0=$w/x4y3z2 +abort0=40 +walk1=$w/x3y3z3 +seed=11 +fill_latency=300
 run interior w32 +walk0=$w/x5x5z3 +seed=2 +fill_gap=10 +fill_latency=50
 run width16 w16 +walk0=$w/x3y2z2 +walk1=$w/x1y1z1 +seed=4 +fill_gap=30 +request_stall=30 +fill_latency=80
