@@ -3,6 +3,13 @@
 // and a stand-in for the normalizer's row read-out.
 `timescale 1ns / 1ps
 
+// Macro contents: inside the macro model behind a project wrapper, or in the stand-in
+`ifdef MACRO_MODELS
+`define MACRO_MEMORY u_macro.memory
+`else
+`define MACRO_MEMORY memory
+`endif
+
 module control_tb;
   import seguidilla_pkg::*;
 
@@ -678,14 +685,14 @@ module control_tb;
     logic [7:0] address;
     address = {slot[4:2], word};
     case ({value_ring, slot[1:0]})
-      3'd0: return u_k_ring.u_bank0.memory[address];
-      3'd1: return u_k_ring.u_bank1.memory[address];
-      3'd2: return u_k_ring.u_bank2.memory[address];
-      3'd3: return u_k_ring.u_bank3.memory[address];
-      3'd4: return u_v_ring.u_bank0.memory[address];
-      3'd5: return u_v_ring.u_bank1.memory[address];
-      3'd6: return u_v_ring.u_bank2.memory[address];
-      default: return u_v_ring.u_bank3.memory[address];
+      3'd0: return u_k_ring.u_bank0.`MACRO_MEMORY[address];
+      3'd1: return u_k_ring.u_bank1.`MACRO_MEMORY[address];
+      3'd2: return u_k_ring.u_bank2.`MACRO_MEMORY[address];
+      3'd3: return u_k_ring.u_bank3.`MACRO_MEMORY[address];
+      3'd4: return u_v_ring.u_bank0.`MACRO_MEMORY[address];
+      3'd5: return u_v_ring.u_bank1.`MACRO_MEMORY[address];
+      3'd6: return u_v_ring.u_bank2.`MACRO_MEMORY[address];
+      default: return u_v_ring.u_bank3.`MACRO_MEMORY[address];
     endcase
   endfunction
 
@@ -705,7 +712,7 @@ module control_tb;
     if (fill_done && !aborting) begin
       for (int word = 0; word < 32; word++) begin
         case (fill_done_kind)
-          2'd0: if (u_query_buffer.u_sram.memory[{fill_done_qhalf, 5'(word)}] != cube_word(2'd0, query_request[fill_done_qhalf], 5'(word))) fail("fill_done before the Q cube is in the buffer");
+          2'd0: if (u_query_buffer.u_sram.`MACRO_MEMORY[{fill_done_qhalf, 5'(word)}] != cube_word(2'd0, query_request[fill_done_qhalf], 5'(word))) fail("fill_done before the Q cube is in the buffer");
           2'd1: if (ring_word(1'b0, fill_done_slot, 5'(word)) != cube_word(2'd1, key_request[fill_done_slot], 5'(word))) fail("fill_done before the K cube is in the ring");
           default: if (ring_word(1'b1, fill_done_slot, 5'(word)) != cube_word(2'd2, value_request[fill_done_slot], 5'(word))) fail("fill_done before the V cube is in the ring");
         endcase

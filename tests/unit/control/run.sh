@@ -6,16 +6,28 @@ root=$(cd "$here/../../.." && pwd)
 build=${CONTROL_BUILD:-/var/cache/seguidilla/control}
 mkdir -p "$build"
 
-# The macro wrappers are replaced by the stand-ins in models/, whose memories the benches read
+# The project's macro wrappers with the macro simulation models, or the stand-ins in models/
+macros=("$root/rtl/sram_ring_bank.sv" "$root/rtl/sram_query.sv" "$root/tb/tb_probe_pkg.sv"
+  "$root/tb/models/fakeram7_256x256.sv" "$root/tb/models/fakeram7_64x256.sv")
+macro_define=+define+MACRO_MODELS
+for file in "${macros[@]}"; do
+  if [ ! -f "$file" ]; then
+    macros=("$here/models/sram_ring_bank.sv" "$here/models/sram_query.sv")
+    macro_define=
+    break
+  fi
+done
+echo "macro wrappers: ${macros[*]}"
+
 sources=("$root/rtl/seguidilla_pkg.sv")
 for module in walker walker_stepper walker_offset_class walker_slot_allocator walker_scan_pointer sequencer fill_unit ring query_buffer; do
   sources+=("$root/rtl/$module.sv")
 done
-sources+=("$here/models/sram_ring_bank.sv" "$here/models/sram_query.sv" "$here/control_tb.sv")
+sources+=("${macros[@]}" "$here/control_tb.sv")
 
 build_bench() {
   local width=$1
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $macro_define \
     -GARRAY_WIDTH="$width" --top-module control_tb \
     --Mdir "$build/obj_w$width" -o control_tb "${sources[@]}" > "$build/build_w$width.log" 2>&1
 }
@@ -42,9 +54,8 @@ run() {
   fi
 }
 
-fill_sources=("$root/rtl/fill_unit.sv" "$root/rtl/ring.sv" "$root/rtl/query_buffer.sv"
-  "$here/models/sram_ring_bank.sv" "$here/models/sram_query.sv" "$here/fill_tb.sv")
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module fill_tb \
+fill_sources=("$root/rtl/fill_unit.sv" "$root/rtl/ring.sv" "$root/rtl/query_buffer.sv" "${macros[@]}" "$here/fill_tb.sv")
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $macro_define --top-module fill_tb \
     --Mdir "$build/obj_fill" -o fill_tb "${fill_sources[@]}" > "$build/build_fill.log" 2>&1; then
   echo "FAIL build of fill_tb (log $build/build_fill.log)"
   tail -20 "$build/build_fill.log"
