@@ -86,12 +86,14 @@ module fill_unit (
 
   // Request port
   // rq_ready comes from registers only; a request every other cycle is plenty.
-  assign rq_ready = !req_valid && (outstanding != 4'd8) && !port_hold;
+  // port_hold closes the port registers one edge before the reset reaches the
+  // logic behind them, and a transfer counts whenever valid and ready are both 1.
+  assign rq_ready = !req_valid && (outstanding != 4'd8);
   assign request_take = rq_valid && rq_ready;
-  assign request_sent = req_valid && req_ready && !port_hold;
+  assign request_sent = req_valid && req_ready;
 
   always_ff @(posedge clk) begin
-    if (rst || port_hold) begin
+    if (port_hold) begin
       req_valid <= 1'b0;
     end else if (request_take) begin
       req_valid <= 1'b1;
@@ -131,10 +133,10 @@ module fill_unit (
   end
 
   // Fill input register at the pins
-  assign fill_accept = fill_valid && fill_ready && !port_hold;
+  assign fill_accept = fill_valid && fill_ready;
 
   always_ff @(posedge clk) begin
-    if (rst || port_hold) begin
+    if (rst) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= fill_accept;
@@ -202,7 +204,7 @@ module fill_unit (
   // With no write taken from now on, the buffer must still hold the word in the
   // input register and one more accepted at the next edge.
   always_ff @(posedge clk) begin
-    if (rst || port_hold) begin
+    if (port_hold) begin
       fill_ready <= 1'b0;
     end else begin
       fill_ready <= (3'(buffer_count_next) + 3'(fill_accept)) <= 3'd1;

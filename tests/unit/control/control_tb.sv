@@ -364,7 +364,7 @@ module control_tb;
   int answer_word = 0;
 
   always @(posedge clk) begin
-    if (req_valid && req_ready && !port_hold) begin
+    if (req_valid && req_ready) begin
       answer_t answer;
       if (!in_walk) begin
         fail("request outside a walk");
@@ -385,7 +385,7 @@ module control_tb;
   logic        request_held = 1'b0;
   logic [31:0] request_held_data;
   always @(posedge clk) begin
-    if (request_held && !port_hold && (!req_valid || req_data != request_held_data)) begin
+    if (request_held && (!req_valid || req_data != request_held_data)) begin
       fail("req_valid withdrawn or req_data changed before the transfer");
     end
     request_held <= req_valid && !req_ready;

@@ -197,9 +197,11 @@ module fill_tb;
   int          request_total = 0;
   int          fill_total = 0;
 
+  // A transfer counts whenever valid and ready are both 1; the NoC stop is
+  // flushed with the core reset.
   always @(posedge clk) begin
     logic offer;
-    if (port_hold) begin
+    if (rst) begin
       answers.delete();
       answer_word = 0;
       fill_valid <= 1'b0;
@@ -296,7 +298,7 @@ module fill_tb;
   logic        request_held = 1'b0;
   logic [31:0] request_held_data;
   always @(posedge clk) begin
-    if (request_held && !port_hold && (!req_valid || req_data != request_held_data)) fail("req_valid withdrawn or req_data changed");
+    if (request_held && !rst && (!req_valid || req_data != request_held_data)) fail("req_valid withdrawn or req_data changed");
     request_held <= req_valid && !req_ready;
     request_held_data <= req_data;
   end
@@ -390,12 +392,13 @@ module fill_tb;
     aborting <= 1'b0;
     @(posedge clk);
 
-    // Port hold: ports close one edge later and stay closed
+    // Port hold: ports close one edge later and stay closed; the reset
+    // follows port_hold by one edge, as in the reset tree
     request(2'd1, 5'd13, 8'd50);
     while (fill_total < fill_before + 100) @(posedge clk);
     port_hold <= 1'b1;
-    rst <= 1'b1;
     @(posedge clk);
+    rst <= 1'b1;
     repeat (6) begin
       @(posedge clk);
       if (req_valid || fill_ready) fail("port open during port_hold");
