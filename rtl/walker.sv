@@ -5,9 +5,6 @@
 // get a free slot and are requested (Q cube first, then K and V per cube).
 // A slot is released after the last V read of a cube that leaves the window,
 // and everything is released when the walk ends or an abort has drained.
-// The same cube may still be in the sequencer for the previous query when its
-// leaving descriptor is handed over, so the release bits follow the
-// descriptors in order and are matched with cube_done in that order.
 module walker (
   input  logic        clk,
   input  logic        rst,
@@ -265,7 +262,7 @@ module walker (
     .step_up    (step_up)
   );
 
-  // Query records move along: after next -> next -> current
+  // Query records: the one after next becomes the next, the next the current
   assign advance_next = (prefetch_state == PREFETCH_LOAD) || (query_switch && ahead_valid);
 
   always_ff @(posedge clk) begin
@@ -600,8 +597,11 @@ module walker (
   end
 
   // Release bits of the descriptors in the sequencer, oldest first
-  // At most three are there: one waiting, one issuing rows and one finishing
-  // its V reads.
+  // The same cube may still be in the sequencer for the previous query when its
+  // leaving descriptor is handed over, so the release bit travels with the
+  // descriptor order and meets cube_done in the same order. At most three
+  // descriptors are there: one waiting, one issuing rows and one finishing its
+  // V reads.
   assign release_slot = cube_done && release_order[release_read];
 
   always_ff @(posedge clk) begin

@@ -27,7 +27,7 @@ module walker_stepper (
   assign y_end = y_up ? (y == y_max) : (y == 8'd0);
   assign z_end = z == z_max;
 
-  // Along x; at a row end along y; at a plane end along z
+  // Step along x, at a row end along y, at a plane end along z
   // Every new row reverses x, every new plane reverses y.
   always_comb begin
     next_x = x;
