@@ -83,6 +83,8 @@ walk x5y1z1 5 1 1
 walk x1y4z3 1 4 3
 walk x5x5z3 5 5 3
 walk x3y2z2 3 2 2
+walk x255y1z1 255 1 1
+walk x1y2z255 1 2 255
 
 w=$build/walks
 run fill_directed fill
@@ -94,6 +96,7 @@ run walk_4x3x2 w32 +walk0=$w/x4y3z2 +walk1=$w/x1y4z3 +seed=3 +fill_gap=20 +reque
 run abort_restart w32 +walk0=$w/x3y3z3 +abort0=9000 +walk1=$w/x2y2z2 +abort1=4300 +walk2=$w/x4y3z2 +abort2=30000 +seed=5 +fill_gap=30 +fill_latency=100
 run abort_early w32 +walk0=$w/x4y3z2 +abort0=40 +walk1=$w/x3y3z3 +seed=11 +fill_latency=300
 run interior w32 +walk0=$w/x5x5z3 +seed=2 +fill_gap=10 +fill_latency=50
+run extent_255 w32 +walk0=$w/x255y1z1 +walk1=$w/x1y2z255 +seed=21 +fill_gap=10 +fill_latency=30
 run width16 w16 +walk0=$w/x3y2z2 +walk1=$w/x1y1z1 +seed=4 +fill_gap=30 +request_stall=30 +fill_latency=80
 run width16_abort w16 +walk0=$w/x3y3z3 +abort0=20001 +walk1=$w/x2y1z1 +seed=9
 
