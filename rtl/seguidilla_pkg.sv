@@ -30,7 +30,7 @@ package seguidilla_pkg;
 
   // P capture at the PV input register to the output-buffer macro sampling the
   // write of the row's first word
-  localparam int PV_TO_OBUF_WRITE = 8;
+  localparam int PV_TO_OBUF_WRITE = 13;
 
   function automatic int slices(input int array_width);
     return 32 / array_width;
