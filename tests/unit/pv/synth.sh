@@ -109,9 +109,15 @@ EOF
   cells="$(grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$' "$out/stat.txt" | tail -1 | awk '{print $1}')"
   flops="$(grep -cE 'DFF|DHL|DLL' "$out/netlist.v")"
   slack="$(grep -m1 'slack' "$out/sta.log" | awk '{print $1}')"
+  if [ -z "$slack" ]; then
+    echo "FAIL sta $name: no register-to-register path reported, see $out/sta.log"
+    status=1
+    continue
+  fi
   echo "$name cells $cells flops $flops reg-to-reg slack $slack ps"
   if grep -q "^Startpoint: res_ready" "$out/sta.log"; then
     port_slack="$(awk '/^Startpoint: res_ready/,/slack/' "$out/sta.log" | grep slack | awk '{print $1}')"
+    port_slack="${port_slack:--1}"
     echo "$name res_ready (input delay $res_ready_delay_ps ps) slack $port_slack ps"
     if awk "BEGIN {exit !($port_slack < 0)}"; then
       status=1
