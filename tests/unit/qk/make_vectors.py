@@ -124,6 +124,25 @@ def model_score_rows(count, seed):
     return rows
 
 
+def crafted_rows():
+    """Sums of 2^41 and more whose rounding depends on the lowest bits alone."""
+    big = [(0x7E, 0x7E)] * 41 + [(0x7C, 0x7D)]               # (41 * 196 + 156) << 28 = 2^41
+    half = [(0x30, 0x38)]                                    # 2^17, the round bit
+    lsb = [(0x38, 0x40)]                                     # 2^18, the lowest kept bit
+    one = [(0x01, 0x01)]                                     # 1, the lowest sticky bit
+    sums = (big + half + one, big + half, big + lsb + half, big + one)
+    rows = []
+    for terms in sums:
+        for sign in (0x00, 0x80):
+            query = [0] * 64
+            key = [0] * 64
+            for dimension, (q_code, k_code) in enumerate(terms):
+                query[dimension] = q_code | sign
+                key[dimension] = k_code
+            rows.append((query, [key] * KEYS))
+    return rows
+
+
 def product_rows():
     """Every pair of codes once: row a holds Q = a in all dimensions, key k one nonzero byte."""
     rows = []
@@ -363,7 +382,8 @@ def main():
     rng = random.Random(arguments.seed)
     os.makedirs(arguments.out, exist_ok=True)
 
-    qk_rows = model_score_rows(arguments.model_tests, arguments.seed) + random_rows(rng, arguments.qk_rows)
+    qk_rows = model_score_rows(arguments.model_tests, arguments.seed) + crafted_rows()
+    qk_rows += random_rows(rng, arguments.qk_rows)
     if arguments.products:
         qk_rows += product_rows()
     qk_count = write_qk(arguments.out, qk_rows, rng)
