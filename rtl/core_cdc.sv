@@ -128,14 +128,15 @@ module core_cdc (
   end
 
   // Status to pclk
-  // Busy rises with start_ack, so pclk never sees the acknowledge without busy.
+  // Busy rises with start_ack, so pclk never sees the acknowledge without busy. Aborting,
+  // once set, holds until the cycle after busy has fallen, so pclk never sees busy without it.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_out <= 1'b0;
       aborting_out <= 1'b0;
     end else begin
       busy_out <= walk_busy | walk_start | start_pending | start_ack | (delivery_hold != 5'd0);
-      aborting_out <= walk_aborting | walk_abort;
+      aborting_out <= walk_aborting | walk_abort | (aborting_out & busy_out);
     end
   end
 

@@ -91,6 +91,7 @@ mutants=(
   "infra@rtl/apb_regs.sv@assign status_aborting = status_busy & (@assign status_aborting = (@aborting_without_busy@"
   "infra@rtl/core_cdc.sv@assign requests_open = ~core_rst_flag & ~rst_flag_ack_sync;@assign requests_open = 1'b1;@core_reset_no_restart,core_reset_restart@"
   "infra@rtl/core_cdc.sv@ | (delivery_hold != 5'd0);@;@busy_after_last_count@"
+  "infra@rtl/core_cdc.sv@walk_aborting | walk_abort | (aborting_out & busy_out);@walk_aborting | walk_abort;@aborting_until_idle@"
   "infra@rtl/core_cdc.sv@      start_ack <= 1'b1;@      start_ack <= 1'b0;@start_once@"
   "infra@rtl/reset_sync.sv@    sync_stage2 <= sync_stage1;@    sync_stage2 <= ~rst_n_in;@reset_sync_timing@"
   "infra@rtl/reset_sync.sv@assign rst_out = test_mode ? ~rst_n_in : sync_stage2;@assign rst_out = sync_stage2;@reset_bypass@"

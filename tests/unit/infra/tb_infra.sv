@@ -213,19 +213,21 @@ module tb_infra;
           remaining <= remaining - 1;
         end
         if (remaining == 1) begin
+          // The last delivery comes with the fall of walk_busy; every other aborted walk
+          // keeps aborting for 40 cycles after busy
           walk_busy <= 1'b0;
-          aborting_tail <= walk_aborting ? 20 : 0;
-        end
-        if (remaining == 1 && !walk_aborting && !walk_abort) begin
-          // The last delivery comes with the fall of walk_busy
+          if (walk_aborting && walk_aborts % 2 == 0) begin
+            aborting_tail <= 40;
+          end else begin
+            walk_aborting <= 1'b0;
+          end
           query_delivered <= 1'b1;
           delivered <= delivered + 1;
         end else if (tick == deliver_interval - 1) begin
+          // Query cubes already in their last key cube are still delivered during an abort
           tick <= 0;
-          if (!walk_aborting) begin
-            query_delivered <= 1'b1;
-            delivered <= delivered + 1;
-          end
+          query_delivered <= 1'b1;
+          delivered <= delivered + 1;
         end else begin
           tick <= tick + 1;
         end
@@ -352,11 +354,20 @@ module tb_infra;
     apb_access(1'b1, address, data, unused, error);
   endtask
 
-  // Every STATUS read also checks that ABORTING never reads 1 without BUSY
+  // Every STATUS read also checks that ABORTING never reads 1 without BUSY, and that once
+  // read as 1 it stays 1 until BUSY falls
+  bit aborting_seen = 1'b0;
+
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output logic error);
     apb_access(1'b0, address, 32'd0, value, error);
-    if (address[11:2] == STATUS[11:2] && value[1] === 1'b1 && value[0] !== 1'b1) begin
-      fail("aborting_without_busy", "STATUS reads ABORTING without BUSY");
+    if (address[11:2] == STATUS[11:2]) begin
+      if (value[1] === 1'b1 && value[0] !== 1'b1) begin
+        fail("aborting_without_busy", "STATUS reads ABORTING without BUSY");
+      end
+      if (aborting_seen && value[0] === 1'b1 && value[1] !== 1'b1 && rst_n && !prst) begin
+        fail("aborting_until_idle", "ABORTING fell before BUSY");
+      end
+      aborting_seen = value[1] === 1'b1;
     end
   endtask
 
