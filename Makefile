@@ -1,0 +1,161 @@
+# Seguidilla-ATTN build targets
+
+.PHONY: FORCE
+FORCE:
+
+# ==============================================================================
+# Physical flow: synthesis, floorplan, placement, trial clock tree
+# ==============================================================================
+#
+#   make synth floorplan place cts     stages in order; each writes its own database
+#   make flow-reports                  utilization, Vt mix, timing, congestion, clock tree, picture
+#   make flow-early                    signoff --early on the placed database
+#
+# A stage reruns when the contents of its inputs change (md5 stamps), not their dates.
+
+FLOW_THREADS ?= 8
+FLOW_BUILD := build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/seguidilla_attn/base
+FLOW_PNR := $(FLOW_BUILD)/pnr
+FLOW_LOGS := $(FLOW_PNR)/logs
+FLOW_REPORTS := $(FLOW_PNR)/reports
+FLOW_STAMPS := $(FLOW_PNR)/stamps
+
+# Package first, then every other module of rtl/
+FLOW_RTL_FILES ?= rtl/seguidilla_pkg.sv $(filter-out rtl/seguidilla_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FLOW_SDC := flow/constraints/seguidilla_attn.func.sdc
+FLOW_SHIFT_SDC := flow/constraints/seguidilla_attn.shift.sdc
+
+# DFFHQx4 and DFFLQx4 have no scan twin; the platform's list is restated because it overwrites its own.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	NUM_CORES=$(FLOW_THREADS) \
+	FLOW_RTL_FILES="$(abspath $(FLOW_RTL_FILES))" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Stage environment
+FLOW_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	FLOW_TCL=$(abspath flow/tcl) \
+	TMPDIR=/tmp
+OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
+
+FLOW_COMMON := flow/tcl/common.tcl $(FLOW_SDC)
+
+# flow_stamp NAME, FILES: rewrite the stamp only when the files' contents differ from the last run
+define flow_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@md5sum $(2) > $(FLOW_STAMPS)/$(1).md5.new
+	@if cmp -s $(FLOW_STAMPS)/$(1).md5.new $(FLOW_STAMPS)/$(1).md5; then \
+		rm $(FLOW_STAMPS)/$(1).md5.new; \
+	else \
+		mv $(FLOW_STAMPS)/$(1).md5.new $(FLOW_STAMPS)/$(1).md5; \
+	fi
+endef
+
+# flow_stage NAME, SCRIPT, INPUT, OUTPUT: one OpenROAD session from one database to the next
+define flow_stage
+$(FLOW_STAMPS)/$(1).md5: $(2) $(3) $(FLOW_COMMON) FORCE
+	$$(call flow_stamp,$(1),$(2) $(3) $(FLOW_COMMON))
+
+$(4): $(FLOW_STAMPS)/$(1).md5
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: $(1)"
+	@$(FLOW_ENV) FLOW_IN=$(abspath $(3)) FLOW_OUT=$(abspath $(4)).tmp \
+		$(OPENROAD_RUN) $(abspath $(2)) > $(FLOW_LOGS)/$(1).log 2>&1 \
+		|| { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@mv $(4).tmp $(4)
+endef
+
+# Synthesis (ORFS)
+FLOW_SYNTH_INPUTS = $(FLOW_RTL_FILES) flow/config.mk $(FLOW_SDC)
+
+$(FLOW_STAMPS)/synth.md5: $(FLOW_SYNTH_INPUTS) FORCE
+	$(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS))
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.md5
+	@echo "flow: synth"
+	@$(ORFS) clean_synth > /dev/null
+	@TMPDIR=/tmp $(ORFS) synth > $(FLOW_BUILD)/synth.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/synth.log; exit 1; }
+	@cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+# Stages
+$(eval $(call flow_stage,scan,flow/tcl/scan_replace.tcl,$(FLOW_RESULTS)/1_synth.odb,$(FLOW_PNR)/2_1_scan.odb))
+$(eval $(call flow_stage,floorplan,flow/tcl/floorplan.tcl,$(FLOW_PNR)/2_1_scan.odb,$(FLOW_PNR)/2_2_floorplan.odb))
+$(eval $(call flow_stage,macros,flow/tcl/macro_place.tcl,$(FLOW_PNR)/2_2_floorplan.odb,$(FLOW_PNR)/2_3_macros.odb))
+$(eval $(call flow_stage,pins,flow/tcl/pin_place.tcl,$(FLOW_PNR)/2_3_macros.odb,$(FLOW_PNR)/2_4_pins.odb))
+$(eval $(call flow_stage,taps,flow/tcl/tapcell.tcl,$(FLOW_PNR)/2_4_pins.odb,$(FLOW_PNR)/2_5_taps.odb))
+$(eval $(call flow_stage,pdn,flow/tcl/pdn.tcl,$(FLOW_PNR)/2_5_taps.odb,$(FLOW_PNR)/2_6_pdn.odb))
+$(eval $(call flow_stage,global_place,flow/tcl/global_place.tcl,$(FLOW_PNR)/2_6_pdn.odb,$(FLOW_PNR)/3_1_global_place.odb))
+$(eval $(call flow_stage,repair,flow/tcl/repair.tcl,$(FLOW_PNR)/3_1_global_place.odb,$(FLOW_PNR)/3_2_placed.odb))
+$(eval $(call flow_stage,cts,flow/tcl/cts.tcl,$(FLOW_PNR)/3_2_placed.odb,$(FLOW_PNR)/4_1_cts.odb))
+
+.PHONY: synth scan floorplan place cts
+synth: $(FLOW_RESULTS)/1_synth.odb
+scan: $(FLOW_PNR)/2_1_scan.odb
+floorplan: $(FLOW_PNR)/2_6_pdn.odb
+place: $(FLOW_PNR)/3_2_placed.odb
+cts: $(FLOW_PNR)/4_1_cts.odb
+
+# Reports
+# flow_report NAME, SCRIPT, DATABASE, EXTRA_ENV: one report file of a database
+define flow_report
+$(FLOW_REPORTS)/$(1).txt: $(3) $(2) flow/tcl/common.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@echo "flow report: $(1)"
+	@$(FLOW_ENV) $(4) FLOW_IN=$(abspath $(3)) REPORT_OUT=$(abspath $(FLOW_REPORTS)/$(1).txt) \
+		$(OPENROAD_RUN) $(abspath $(2)) > $(FLOW_LOGS)/report_$(1).log 2>&1 \
+		|| { tail -n 20 $(FLOW_LOGS)/report_$(1).log; exit 1; }
+endef
+
+FLOW_PLACED := $(FLOW_PNR)/3_2_placed.odb
+FLOW_CTS := $(FLOW_PNR)/4_1_cts.odb
+
+$(eval $(call flow_report,placed_utilization,scripts/report_utilization.tcl,$(FLOW_PLACED)))
+$(eval $(call flow_report,placed_vt_mix,scripts/report_vt_mix.tcl,$(FLOW_PLACED)))
+$(eval $(call flow_report,placed_timing,scripts/report_timing.tcl,$(FLOW_PLACED)))
+$(eval $(call flow_report,placed_congestion,scripts/report_congestion.tcl,$(FLOW_PLACED)))
+$(eval $(call flow_report,cts_vt_mix,scripts/report_vt_mix.tcl,$(FLOW_CTS)))
+$(eval $(call flow_report,cts_timing,scripts/report_timing.tcl,$(FLOW_CTS),REPORT_CLOCK_TREE=1))
+$(eval $(call flow_report,cts_clock_tree,scripts/report_clock_tree.tcl,$(FLOW_CTS)))
+
+$(FLOW_REPORTS)/placed.png: $(FLOW_PLACED) scripts/layout_picture.tcl
+	@echo "flow report: placed.png"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$(abspath $<) PICTURE_OUT=$(abspath $@) \
+		openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_LOGS)/report_picture.log 2>&1 \
+		|| { tail -n 20 $(FLOW_LOGS)/report_picture.log; exit 1; }
+
+FLOW_PLACED_REPORTS := $(addprefix $(FLOW_REPORTS)/,placed_utilization.txt placed_vt_mix.txt \
+	placed_timing.txt placed_congestion.txt placed.png)
+FLOW_CTS_REPORTS := $(addprefix $(FLOW_REPORTS)/,cts_vt_mix.txt cts_timing.txt cts_clock_tree.txt)
+
+.PHONY: flow-reports flow-record
+flow-reports: $(FLOW_PLACED_REPORTS) $(FLOW_CTS_REPORTS)
+
+# Short excerpts of the reports, committed under runs/flow
+FLOW_RECORD := runs/flow
+flow-record: flow-reports
+	@mkdir -p $(FLOW_RECORD)
+	@cp $(FLOW_REPORTS)/floorplan.txt $(FLOW_REPORTS)/macros.txt $(FLOW_REPORTS)/placed_utilization.txt \
+		$(FLOW_REPORTS)/placed_vt_mix.txt $(FLOW_REPORTS)/cts_vt_mix.txt $(FLOW_REPORTS)/cts_clock_tree.txt \
+		$(FLOW_REPORTS)/placed.png $(FLOW_RECORD)/
+	@sed -n '1,/^Startpoint/p' $(FLOW_REPORTS)/placed_timing.txt | grep -v '^Startpoint' > $(FLOW_RECORD)/placed_timing.txt
+	@sed -n '/^Failing endpoints/,$$p' $(FLOW_REPORTS)/placed_timing.txt | head -n 42 >> $(FLOW_RECORD)/placed_timing.txt
+	@sed -n '1,/^Startpoint/p' $(FLOW_REPORTS)/cts_timing.txt | grep -v '^Startpoint' > $(FLOW_RECORD)/cts_timing.txt
+	@sed -n '/^Failing endpoints/,$$p' $(FLOW_REPORTS)/cts_timing.txt | head -n 42 >> $(FLOW_RECORD)/cts_timing.txt
+	@cp $(FLOW_REPORTS)/placed_congestion.txt $(FLOW_RECORD)/placed_congestion.txt
+	@echo "flow: excerpts in $(FLOW_RECORD)"
+
+# Early sign-off of the placed database: constraints, exceptions and taps
+.PHONY: flow-early flow-ci
+flow-early: $(FLOW_PLACED)
+	signoff run signoff/seguidilla_attn.toml -j $(FLOW_THREADS) --early $(FLOW_PLACED) --out $(FLOW_BUILD)/signoff_early
+
+# Landing checks of the physical flow: through placement, then early sign-off
+flow-ci: flow-early

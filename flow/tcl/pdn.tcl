@@ -1,0 +1,66 @@
+# Power grid: M1/M2 rails, M5/M6 straps, sparse M7 stitches, M8/M9 mesh, macro grids on M4 pins
+source $::env(FLOW_TCL)/common.tcl
+flow_open
+
+set block [ord::get_db_block]
+set halo [[odb::dbDoubleProperty_find $block flow_halo] getValue]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap pitches
+# M5/M6 at 10.8 um keep the rail-to-mesh drop near 13 mV of the 21 mV allowed at about
+# 35 mW of logic, and leave most M5 to M7 tracks to signals. The mesh pitch is four of those.
+set strap_pitch 10.8
+set mesh_pitch 43.2
+
+# Standard-cell grid; the M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 2.7
+
+# M7 only under the mesh's vertical straps, where it joins M6 to M8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mesh_pitch -offset 8.1
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 8.1
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 8.1
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macro grids: M5 straps across the macros' M4 supply pins, M6 and M7 above them to the mesh
+set macro_masters [lsort -unique [lmap inst [flow_macro_insts] { [$inst getMaster] getName }]]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
+
+pdngen
+
+# Every supply pin on the grid
+set report [open [flow_report_file pdn.txt] w]
+foreach net {VDD VSS} {
+  if { [catch { check_power_grid -net $net } message] } {
+    puts $report "$net: $message"
+  } else {
+    puts $report "$net: connected"
+  }
+}
+close $report
+
+flow_save

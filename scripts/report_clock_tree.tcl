@@ -1,0 +1,70 @@
+# Clock insertion delay and skew over flip-flops and macro clock pins, at every corner
+source $::env(FLOW_TCL)/common.tcl
+flow_open {SS TT FF}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+if { [info exists ::env(REPORT_GLOBAL_ROUTE)] } {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# Sinks: register clock pins, and the clock pins of the macros
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  lappend sinks [list flop $pin]
+}
+foreach inst [flow_macro_insts] {
+  lappend sinks [list macro [sta::find_pin [$inst getName]/clk]]
+}
+
+# Late arrival of each sink's active edge, by clock and corner, in ps
+sta::worst_slack_cmd max
+set arrivals [dict create]
+foreach sink $sinks {
+  lassign $sink kind pin
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if { $edge eq "" } {
+    set edge rise
+  }
+  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+    lassign $key clock corner
+    dict lappend arrivals [list $clock $corner] [list $kind [expr { $time * 1e12 }] [sta::get_full_name $pin]]
+  }
+}
+
+proc stats { entries } {
+  set times [lsort -real -index 1 $entries]
+  set sum 0.0
+  foreach entry $times {
+    set sum [expr { $sum + [lindex $entry 1] }]
+  }
+  set low [lindex $times 0]
+  set high [lindex $times end]
+  return [list [llength $times] [lindex $low 1] [lindex $high 1] [expr { $sum / [llength $times] }] \
+    [expr { [lindex $high 1] - [lindex $low 1] }] [lindex $low 2] [lindex $high 2]]
+}
+
+set out [open $::env(REPORT_OUT) w]
+puts $out "database [file tail $::env(FLOW_IN)]; late arrival of each sink's active edge (ps)"
+puts $out [format "%-5s %-3s %-6s %6s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
+foreach key [lsort [dict keys $arrivals]] {
+  lassign $key clock corner
+  set all [dict get $arrivals $key]
+  foreach kind {flop macro} {
+    set entries [lsearch -all -inline -index 0 $all $kind]
+    if { [llength $entries] } {
+      lassign [stats $entries] count low high mean skew
+      puts $out [format "%-5s %-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner $kind $count $low $high $mean $skew]
+    }
+  }
+  lassign [stats $all] count low high mean skew earliest latest
+  puts $out [format "%-5s %-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner all $count $low $high $mean $skew]
+  puts $out "      earliest $earliest"
+  puts $out "      latest   $latest"
+}
+close $out
+puts [exec cat $::env(REPORT_OUT)]
