@@ -159,3 +159,30 @@ flow-early: $(FLOW_PLACED)
 
 # Landing checks of the physical flow: through placement, then early sign-off
 flow-ci: flow-early
+
+# ==============================================================================
+# Model, vectors, bench and sign-off
+# ==============================================================================
+#
+#   make model-test      the reference model's own tests
+#   make cases           regenerate tests/cases from the model
+#   make bench           lock, design and bench checks of signoff
+#   make ci              what every landing runs
+
+SIGNOFF_CONFIG := signoff/seguidilla_attn.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: model-test cases bench verify ci
+model-test:
+	python3 -m pytest tests/model -q
+
+cases:
+	python3 model/make_cases.py --all --out tests/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+verify:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/verify
+
+ci: model-test verify flow-ci
