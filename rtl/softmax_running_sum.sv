@@ -1,10 +1,8 @@
 // Running row sums l[0..15]: l_new = RNE_FP32(l_old * 2^-delta + SP * 2^-9).
-// SP is the sum of the row's 16 P values in units of 2^-9. Seven pipeline steps
-// after the P vector is presented: carry-save sum of P; SP resolved; SP normalized
-// to FP32 and l_old rescaled by exponent subtraction (zero when the exponent would
-// drop below 1); operands ordered by exponent; alignment with guard, round and
-// sticky bits; addition and rounding decision; rounding increment and the write of
-// l[row].
+// SP, the sum of the row's 16 P values in units of 2^-9, becomes an FP32 operand;
+// l_old is rescaled by exponent subtraction and taken as zero when its exponent
+// would drop below 1. The two are added as in a floating-point adder, with guard,
+// round and sticky bits, and rounded once to nearest even.
 module softmax_running_sum (
   input  logic         clk,
   input  logic         rst,
