@@ -330,8 +330,6 @@ module qk_array
     end
   end
 
-  // The registered clock enable sees busy one cycle late, so an arriving K word
-  // counts as busy in its own cycle
-  assign busy = k_valid | transport_valid | product_valid | reduced_valid | accumulator_complete | exact_valid | normal_valid | score_valid;
+  assign busy = transport_valid | product_valid | reduced_valid | accumulator_complete | exact_valid | normal_valid | score_valid;
 
 endmodule

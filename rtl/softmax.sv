@@ -360,8 +360,6 @@ module softmax
     .busy         (sum_busy)
   );
 
-  // The registered clock enable sees busy one cycle late, so an arriving score
-  // counts as busy in its own cycle
-  assign busy = score_valid | converted_valid | interpolated_valid | lanes_valid | p_valid | sum_busy;
+  assign busy = converted_valid | interpolated_valid | lanes_valid | p_valid | sum_busy;
 
 endmodule

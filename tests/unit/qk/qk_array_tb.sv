@@ -41,11 +41,12 @@ module qk_array_tb;
 
   always #0.5 clk = ~clk;
 
-  // Clock gate as in the top: registered enable from busy or input arriving
+  // Clock gate as in the top: registered enable from busy or a K word arriving in
+  // the next cycle or present in this one (the ring's read pending)
   logic arriving;
 
   always @(posedge clk) begin
-    enable_register <= busy | arriving | rst;
+    enable_register <= busy | arriving | k_valid | rst;
   end
 
   always @(negedge clk) begin

@@ -68,12 +68,12 @@ module qk_softmax_tb;
 
   always #0.5 clk = ~clk;
 
-  // Clock gates as in the top; the softmax input arrives when the array holds a
-  // score in its last pipeline step, which its busy covers
+  // Clock gates as in the top: the ring's read pending covers a K word arriving in
+  // the next cycle or present in this one; the array's busy covers its scores
   logic k_arriving;
 
   always @(posedge clk) begin
-    qk_enable <= qk_busy | k_arriving | rst;
+    qk_enable <= qk_busy | k_arriving | k_valid | rst;
     softmax_enable <= softmax_busy | qk_busy | rst;
   end
 

@@ -49,11 +49,12 @@ module softmax_tb;
 
   always #0.5 clk = ~clk;
 
-  // Clock gate as in the top
+  // Clock gate as in the top: registered enable from busy or a score arriving in
+  // the next cycle or present in this one (the array's busy)
   logic arriving;
 
   always @(posedge clk) begin
-    enable_register <= busy | arriving | rst;
+    enable_register <= busy | arriving | score_valid | rst;
   end
 
   always @(negedge clk) begin
