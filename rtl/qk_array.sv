@@ -61,10 +61,10 @@ module qk_array
   end
 
   // Query row as a ring of 2 * SLICES chunks in the order the K words use them.
-  // Chunk 0 always holds the operand of the word in transport_key. The ring turns
-  // every cycle; a Q word (dimension half 0 at word 0, half 1 at word 1, both in
-  // slice 0) overwrites the front chunks, so the ring needs no hold: every row
-  // reloads it before use.
+  // Chunk 0 always holds the operand of the word in transport_key, since the K words
+  // of a row arrive on consecutive cycles and the ring turns every cycle. A Q word
+  // (dimension half 0 at word 0, half 1 at word 1, both in slice 0) overwrites the
+  // front chunks, so the ring needs no hold: every row reloads it before use.
   localparam int CHUNKS = 2 * SLICES;
 
   logic                              query_load;
