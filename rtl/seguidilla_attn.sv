@@ -4,7 +4,7 @@
 // buffer, and the normalizer sends the finished rows to the result port. This module holds
 // the reset tree, the clock gates of the five gated units and the wiring between the units.
 module seguidilla_attn #(
-  parameter int ARRAY_WIDTH = 32,
+  parameter int ARRAY_WIDTH = seguidilla_pkg::ARRAY_WIDTH_DEFAULT,
   parameter int SCAN_CHAINS = 8
 ) (
   input  logic                   clk,

@@ -28,12 +28,17 @@ package seguidilla_pkg;
   // Handoff: macro read of the last K word to P at the PV array
   localparam int HANDOFF_CYCLES = RING_LATENCY - RING_ISSUE_TO_MACRO + QK_TO_P;
 
-  // P capture at the PV input register to the output-buffer macro sampling the
-  // write of the row's first word
-  localparam int PV_TO_OBUF_WRITE = 13;
+  // Products per cycle in each array, as shipped
+  localparam int ARRAY_WIDTH_DEFAULT = 16;
 
   function automatic int slices(input int array_width);
     return 32 / array_width;
+  endfunction
+
+  // P capture at the PV input register to the output-buffer macro sampling the
+  // write of the row's first word
+  function automatic int pv_to_obuf_write(input int array_width);
+    return 13 + 2 * (slices(array_width) - 1);
   endfunction
 
   // V word 0 issue, counted from K word 0 issue of the same row

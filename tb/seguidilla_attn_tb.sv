@@ -15,7 +15,9 @@ module seguidilla_attn_tb;
   localparam logic [23:0] EXTENT_RESET = 24'h010101;
 
   // Shipped configuration
-  localparam int SHIPPED_ARRAY_WIDTH = 32;
+  localparam int SHIPPED_ARRAY_WIDTH = ARRAY_WIDTH_DEFAULT;
+  localparam int READS_PER_WORD = slices(ARRAY_WIDTH_DEFAULT);
+  localparam int PV_TO_OBUF_WRITE = pv_to_obuf_write(ARRAY_WIDTH_DEFAULT);
   localparam int SCAN_CHAINS = 8;
 
   // Vector storage
@@ -45,7 +47,7 @@ module seguidilla_attn_tb;
   localparam int ABORT_SYNC_CYCLES = 16;
 
   // A row's K word 31 reaches its macro this many cycles after the row is issued
-  localparam int ROW_ISSUE_TO_LAST_K_READ = CUBE_WORDS - 1 + RING_ISSUE_TO_MACRO;
+  localparam int ROW_ISSUE_TO_LAST_K_READ = CUBE_WORDS * READS_PER_WORD - 1 + RING_ISSUE_TO_MACRO;
 
   // Bench drive offsets after the clock edges
   localparam real APB_DRIVE_NS = 1.0;
@@ -713,7 +715,7 @@ module seguidilla_attn_tb;
 
   // Probe access: K-ring reads of word 31 and output-buffer writes since the walk began
   function automatic int k_reads_since_start();
-    return tb_probe_pkg::k_word31_read_time.size() - k_probe_base;
+    return (tb_probe_pkg::k_word31_read_time.size() - k_probe_base) / READS_PER_WORD;
   endfunction
 
   function automatic int k_reads_until(input realtime limit);
@@ -724,7 +726,7 @@ module seguidilla_attn_tb;
         count++;
       end
     end
-    return count;
+    return count / READS_PER_WORD;
   endfunction
 
   // Query cubes whose last key cube has all rows issued (slack 0), or has begun (slack = rows of a key cube)
@@ -845,7 +847,7 @@ module seguidilla_attn_tb;
           fail($sformatf("%s: first-word write %0d goes to address %0d, row %0d expected", what, index,
                          write_address[index], row));
         end
-        read_time = tb_probe_pkg::k_word31_read_time[k_probe_base + index];
+        read_time = tb_probe_pkg::k_word31_read_time[k_probe_base + (index + 1) * READS_PER_WORD - 1];
         edges = $rtoi((write_time[index] - read_time) / period_ns + 0.5);
         if (edges - PV_TO_OBUF_WRITE > handoff_max) begin
           handoff_max = edges - PV_TO_OBUF_WRITE;
@@ -903,8 +905,7 @@ module seguidilla_attn_tb;
       high = started + 1;
     end
     if (delivered < low || delivered > high) begin
-      fail($sformatf({"%s: %0d query cubes delivered after the ABORT; %0d had beats out and %0d to %0d rows were",
-                      " issued, so %0d to %0d expected"}, what, delivered, started, rows_low, rows_high, low, high));
+      fail($sformatf("%s: %0d query cubes delivered after the ABORT; %0d had beats out and %0d to %0d rows were issued, so %0d to %0d expected", what, delivered, started, rows_low, rows_high, low, high));
     end
     if (expected_cubes >= 0 && delivered != expected_cubes) begin
       fail($sformatf("%s: %0d query cubes delivered after the ABORT, %0d expected", what, delivered, expected_cubes));

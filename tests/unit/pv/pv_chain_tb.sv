@@ -406,7 +406,7 @@ module pv_chain_tb #(
   end
 
   // Write latency: P capture to the macro sampling the write of word i of the row
-  localparam int WRITE_LATENCY = seguidilla_pkg::PV_TO_OBUF_WRITE + 2 * (SLICES - 1);
+  localparam int WRITE_LATENCY = seguidilla_pkg::pv_to_obuf_write(ARRAY_WIDTH);
   int macro_writes;
 
   always @(posedge clk) begin
