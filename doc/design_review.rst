@@ -5,18 +5,20 @@ Design review
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 are serious and
 m1 to m3 minor. S1 to S3 come from a second review of the plan. Each fix is
-part of :doc:`plan` and :doc:`interface`, and the last column names the bench
-run or flow report that covers the case. Results are recorded with the runs.
+part of :doc:`plan` and :doc:`interface`. The fifth column names the bench
+run or flow report that covers the case, and the last one its result. A row
+stays open until every run that covers it has passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 5 28 8 26 16 17
 
    * - Id
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Result
    * - R1
      - At about 240 x 180 um the macros leave the centre near 65% utilization
        with 11 um ring channels, and only 9.5 um under the K ring for the
@@ -26,6 +28,7 @@ run or flow report that covers the case. Results are recorded with the runs.
        from the track count, a south strip of at least 20 um, outline about
        258 x 193 um.
      - Floorplan utilization report, placement congestion map
+     - Open
    * - R2
      - Reserving result credits at issue needs a FIFO of about 24 beats,
        and with 8 beats an interior cube takes about 14,600 cycles.
@@ -34,6 +37,8 @@ run or flow report that covers the case. Results are recorded with the runs.
        cube, with a 4-beat FIFO, and a row of that cube issues only after
        its old row has been read.
      - Bench runs ``workload`` and ``backpressure``
+     - Passed on commit 13d4fe2, 27,648 cycles per interior query cube at
+       width 16 (13,904 at width 32 on commit 3cf8e85)
    * - R3
      - About 2,500 SRAM inputs miss the macros' 50 ps hold at FF by up to
        90 ps when launched on the rising edge.
@@ -41,6 +46,7 @@ run or flow report that covers the case. Results are recorded with the runs.
      - SRAM inputs are launched by falling-edge registers beside the macro
        pins.
      - Timing reports at SS and FF
+     - Open
    * - R4
      - The trunk from the southwest corner and the tree below it reach 280 to
        320 ps of insertion against a 300 ps target and a 350 ps limit.
@@ -48,12 +54,14 @@ run or flow report that covers the case. Results are recorded with the runs.
      - SLVT BUFx24 trunk with a non-default rule, one ICG level, every gated
        net given to CTS, trial clock tree on the first placed netlist.
      - Trial clock-tree report, timing reports at SS and FF
+     - Open
    * - R5
      - With rows back to back, row r+1 writes its first score while row r's
        exponent lanes still read the score buffer.
      - Serious
      - Two score banks alternating by row.
      - Bench runs ``workload`` and ``arith``
+     - Passed on commit 13d4fe2
    * - R6
      - A start toggle left at 1 after a walk makes a reset of either domain
        start an unrequested walk, and a core reset jumps the Gray count to 0.
@@ -61,6 +69,7 @@ run or flow report that covers the case. Results are recorded with the runs.
      - Four-phase level handshakes for start and abort, BUSY and DONE_COUNT
        held at 0 while the core-in-reset flag is seen.
      - Bench runs ``core_reset`` and ``apb_reset``
+     - Passed on commit 13d4fe2
    * - R7
      - A STATUS read right after a START write sees idle, so polling ends at
        once and an EXTENT write in that window is accepted.
@@ -68,6 +77,7 @@ run or flow report that covers the case. Results are recorded with the runs.
      - BUSY is the pending start request OR the synchronized core busy, and
        ``apb_pready`` is 0 while the APB domain is in reset.
      - Bench runs ``busy``, ``core_reset`` and ``apb_reset``
+     - Passed on commit 13d4fe2
    * - R8
      - A unit whose clock gate is closed gets no edge during reset and keeps
        its state, so the next walk can hang or emit an extra beat.
@@ -75,6 +85,7 @@ run or flow report that covers the case. Results are recorded with the runs.
      - Each ICG enable includes the unit's reset, and the minimum reset
        length of 8 cycles is stated with the clock running.
      - Bench run ``core_reset`` on RTL and netlist
+     - RTL passed on commit 13d4fe2, netlist open
    * - R9
      - With a registered reset tree, the port handshake outputs keep their
        values for several edges after ``rst_n`` falls, so a word can move
@@ -84,6 +95,7 @@ run or flow report that covers the case. Results are recorded with the runs.
        behind them. The asynchronous gating first proposed was replaced
        under S2.
      - Bench runs ``core_reset`` and ``apb_reset``
+     - Passed on commit 13d4fe2
    * - R10
      - After a core reset with K cubes outstanding, fill words already in
        flight fill the first Q cube of the next walk.
@@ -91,12 +103,14 @@ run or flow report that covers the case. Results are recorded with the runs.
      - ABORT stops requests, drains and drops the outstanding fills, and the
        NoC stop is flushed with the core reset.
      - Bench runs ``abort`` and ``core_reset``
+     - Passed on commit 13d4fe2
    * - m1
      - A one-cycle stall moves a row's output-buffer reads onto the cycles
        on which the previous row still writes.
      - Minor
      - Rows issue on even cycles only.
      - Bench run ``backpressure``
+     - Passed on commit 13d4fe2
    * - m2
      - Eight key cubes of one bank in a row keep it busy for 4,096 cycles,
        not 512, and a waiting fill blocks every later fill.
@@ -104,12 +118,14 @@ run or flow report that covers the case. Results are recorded with the runs.
      - Slot s lies in bank s mod 4 with allocation spread over the banks,
        the bound is 8 x 512 cycles, and the next Q cube is requested first.
      - Bench runs ``backpressure`` and ``extents``
+     - Passed on commit 13d4fe2
    * - m3
      - Flushing P below the smallest subnormal to zero rounds 2^-9.5 to 0
        instead of 2^-9.
      - Minor
      - RNE into the E4M3 subnormals, P in [0, 1].
      - Bench run ``arith``
+     - Passed on commit 13d4fe2
    * - S1
      - An abort while a finished cube is being read out could clear its
        remaining beats, so the consumer takes the next walk's first beat as
@@ -119,6 +135,7 @@ run or flow report that covers the case. Results are recorded with the runs.
        keeps ``req_valid`` until accepted, and the results consumer is
        flushed with the core reset.
      - Bench run ``abort``
+     - Passed on commit 13d4fe2
    * - S2
      - Asynchronous reset assertion drops ``res_valid`` at an arbitrary phase
        of the consumer's clock, which can corrupt its FIFO although it is
@@ -128,6 +145,7 @@ run or flow report that covers the case. Results are recorded with the runs.
        port-hold register, the first reset-tree stage, closes the ports, and
        the functional reset tree follows one stage later.
      - Bench run ``core_reset``, timing reports at SS and FF
+     - Bench passed on commit 13d4fe2, timing open
    * - S3
      - A core reset a few nanoseconds after a START clears the acknowledge
        before pclk samples it, so the walk starts again after release.
@@ -136,3 +154,45 @@ run or flow report that covers the case. Results are recorded with the runs.
        clears its pending requests when it sees the flag, and the core
        ignores requests until the acknowledge has risen and fallen again.
      - Bench run ``core_reset``
+     - Passed on commit 13d4fe2
+
+The bench results come from ``signoff run signoff/seguidilla_attn.toml
+--only lock,design,bench`` on commit 13d4fe2, at the shipped width 16, in
+which all nine bench runs pass: ``workload``, ``extents``,
+``backpressure``, ``busy``, ``abort``, ``core_reset``, ``apb_reset``, and
+``arith`` with the cases ``arith`` and ``underflow``. The same runs passed at
+width 32 on commit 3cf8e85. Coverage and mutants were run on commit 3cf8e85,
+at width 32, and pass. They cover 99.9% of lines and 99.2% of branches, and
+catch 28 of 30 mutants and 20 of 20 control mutants. The two surviving
+mutants change only timing, not any result seen at the ports. One changes
+the time for which the core holds busy after a delivered query cube
+(``delivery_hold``), and the other gives the walker's prefetch an empty
+fourth pass. No netlist simulation, timing report or placement report has
+been recorded yet, so every row that rests on one stays open.
+
+Fault found after the review
+============================
+
+One fault of the plan was found later, while the reference model was written.
+It is fixed in :doc:`plan` and covered like the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 16 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - L1
+     - The plan stated that ``O / l`` never leaves the BF16 normal range. A
+       first key cube with one key of ``P = 1`` and ``V = 2^-9`` gives
+       ``O = 2^-9``, the next key cube raises the maximum by 117 with two
+       keys of ``P = 1`` and ``V = 0``, and the quotient is 2^-127.
+     - Minor
+     - The quotient is rounded to nearest even into the BF16 subnormals with
+       an exact sticky bit, and a result that rounds to zero is +0.
+     - Bench run ``arith``, case ``underflow``
+     - Passed on commit 13d4fe2

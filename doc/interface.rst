@@ -150,9 +150,10 @@ Ports
      -
      - Scan chain outputs, stitched by the flow, 0 in the RTL.
 
-The top module ``seguidilla_attn`` has two parameters. ``ARRAY_WIDTH`` (32,
-or 16) sets the products per cycle in each array and changes only the
-throughput. ``SCAN_CHAINS`` (8) sets the width of ``scan_in`` and
+The top module ``seguidilla_attn`` has two parameters. ``ARRAY_WIDTH`` sets
+the products per cycle in each array and changes only the throughput. Its
+default, 16, is ``ARRAY_WIDTH_DEFAULT`` in ``seguidilla_pkg``, and 32 is also
+supported. ``SCAN_CHAINS`` (8) sets the width of ``scan_in`` and
 ``scan_out``. The shipped configuration uses the defaults.
 
 
@@ -250,6 +251,11 @@ Result port
 Query cubes are delivered in walk order. Each query cube gives 128 beats:
 rows 0 to 15, and within each row beats 0 to 7. The stream carries no first,
 last or tag signal, so the consumer counts beats from the start of the walk.
+
+Each value is the output row divided by the row sum and rounded to nearest
+even into BF16. A value can be a BF16 subnormal, and a zero result is always
++0 (0x0000), also where the rounded quotient of a negative value is zero.
+The values are never NaN or infinite.
 
 
 Registers
@@ -355,10 +361,11 @@ until BUSY falls, and it never reads 1 while BUSY reads 0.
 at the result port since the last start. It reads 0 from the first access
 after a START write and follows the core with a delay of a few pclk cycles.
 It is carried as a Gray code, so a read while it increments returns either
-the old or the new count. Once a read has returned ``BUSY = 0`` at the end
-of a walk, ``DONE_COUNT`` holds the walk's final count. It never wraps, since
-a walk has at most 255\ :sup:`3` query cubes, which is less than
-2\ :sup:`24`.
+the old or the new count. ``BUSY`` falls no earlier than 16 ``clk`` cycles
+after the last increment of a walk, so once a read has returned
+``BUSY = 0`` at the end of a walk, ``DONE_COUNT`` holds the walk's final
+count. It never wraps, since a walk has at most 255\ :sup:`3` query cubes,
+which is less than 2\ :sup:`24`.
 
 The core samples ``EXTENT`` once, when it accepts the start. Writes to it are
 refused while ``BUSY`` reads 1, so it cannot change under a running walk.

@@ -4,8 +4,8 @@ Seguidilla-ATTN specification
 
 Seguidilla-ATTN is one attention engine of the video diffusion-transformer
 accelerator, which carries 64 of them, one per attention head in flight. It
-is hardened in ASAP7 as a flat block of about 51,000 cells and ten SRAM macros
-and runs at 1.125 GHz (889 ps) at the SS corner.
+is hardened in ASAP7 as a flat block of ten SRAM macros, planned at about
+50,000 cells, and runs at 1.125 GHz (889 ps) at the SS corner.
 
 The engine works on a volume of latent tokens that is divided into cubes of
 2x2x4 = 16 tokens with a head dimension of 64. Q, K and V arrive as FP8 E4M3,
@@ -33,8 +33,13 @@ is built the way it is.
                                        res_*  <-- results FIFO <-- normalizer
 
 The array width (parameter ``ARRAY_WIDTH``, products per cycle in each array)
-sets the size of the block. The shipped configuration uses 32, and 16 is also
-supported. No result depends on the width, since every step below rounds once.
+sets the size of the block. It was planned at 32, but the first synthesis at
+width 32 counted 91,894 cells against the planned 50,000 (see
+:ref:`budgets`). We therefore ship the supported width nearest the planned
+size, which is 16, set as ``ARRAY_WIDTH_DEFAULT`` in ``seguidilla_pkg``.
+Width 32 remains supported and is built by overriding the parameter. No result
+depends on the width, since every step below rounds once. At width 16 a row
+takes twice as many cycles, while the handoff latency stays the same.
 
 
 Data formats
@@ -250,7 +255,10 @@ Normalization
 After the last key cube of a query, each output is
 ``out[r,d] = RNE_BF16(O[r,d] / l[r])``, correctly rounded from the exact
 quotient. ``O = +-0`` gives +0 (0x0000), and otherwise the sign of ``out`` is
-the sign of ``O``.
+the sign of ``O``. Ties do occur. ``O = l * (1 + 2^-8)`` is exact in FP32
+whenever ``l`` has at most 15 significant bits (two keys with ``P = 1`` and
+``V`` of 2.0 and 2^-7 give ``O = 2 + 2^-7`` and ``l = 2``), so the divider
+needs an exact test for a zero remainder.
 
 The divisor is never small. The key that set the running maximum has
 ``c_k = M_new``, so ``s_k > M_new - 1`` and ``x >= -4096``. That key's P is
@@ -258,7 +266,17 @@ therefore at least 0.5. The first key cube always contains such a key, and a
 later key cube that raises the maximum contains one too, while a cube that
 does not raise it (``delta = 0``) cannot lower ``l``. So ``l >= 0.5`` after
 every key cube. Every P is at most 1 and a window holds at most 432 keys, so
-``l <= 432``. The quotient therefore never leaves the BF16 normal range.
+``l <= 432``.
+
+The dividend can be very small, though, and the quotient can fall below the
+BF16 normal range. Take a first key cube in which one key has ``P = 1`` and
+``V = 2^-9``, which gives ``O = 2^-9``. If the next key cube raises the
+maximum by 117 and its keys with ``P = 1`` have ``V = 0``, the rescale leaves
+``O = 2^-126``, and with two such keys ``l = 2``, so ``O / l = 2^-127``. The
+quotient can go down to 2^-126 / 432. Such quotients are rounded to nearest
+even into the BF16 subnormals, with the sticky bit taken from the exact
+remainder. A quotient that rounds to zero gives +0 (0x0000), also for a
+negative ``O``, like every other zero result.
 
 Widths
 ------
@@ -308,7 +326,7 @@ Widths
      - ``|SV| < 2^31``, units of 2^-18
    * - ``out``
      - BF16
-     - normal or +0
+     - normal, subnormal or +0
 
 
 .. _walk-order:
@@ -436,6 +454,14 @@ cubes of the next window can be fetched while the current query runs, and the
 rest as soon as the cubes of group A have released their slots. A slot is
 released after the last V read of its cube.
 
+The sequencer reports the last V read of every key cube it was handed, and
+the walker matches these reports to the key cubes in the order it handed
+them over. A leaving cube is handed over for the current query while the
+same cube can still be finishing its V reads for the previous query, so the
+slot number alone would release it one query early. Every handed-over key
+cube produces exactly one report, except in an aborted walk, where the
+walker releases every slot once the abort has drained.
+
 The walker gives each new cube a free slot and rotates over the four banks
 where free slots allow, so consecutive key cubes seldom share a bank. The
 results do not depend on which slot a cube gets.
@@ -449,9 +475,13 @@ a half of the query buffer. Fill words arrive in request order, 32 per
 request, and word ``j`` of the oldest request is written to word ``j`` of its
 destination. The fill input register and a two-entry skid buffer sit at the
 south edge beside the fill pins, because ``fill_ready`` is driven from a
-register and one more word can arrive after it falls. When the 32nd word of
-a request has been written, the walker marks the destination filled. A key
-cube is ready for the sequencer when both its K and V cubes are filled.
+register and one more word can arrive after it falls. The walker marks the
+destination filled only when the macro holds the 32nd word of the request,
+that is when the write register in the ring channel has reached its bank.
+The fill unit hands a word over earlier, and a write can then still wait
+behind reads of its bank, so a slot marked filled at hand-over could be read
+before its last word is in the macro. A key cube is ready for the sequencer
+when both its K and V cubes are filled.
 
 A fill write waits while its bank is read, because reads have priority. The
 K reads of a row take one slot, and therefore one bank, every cycle, and the
@@ -503,15 +533,18 @@ Units
        normalizer, free-running parity.
    * - QK array
      - ``ARRAY_WIDTH`` exact E4M3 products per cycle against the held Q row,
-       alignment, reduction tree, sum of the two halves of a key, FP32
-       rounding. One score every two cycles at width 32.
+       alignment, carry-save reduction and accumulation over the words of a
+       key, final adder, normalization and FP32 rounding. One score every two
+       cycles at width 32 and every four at width 16.
    * - Softmax
-     - Two score banks of 16 FP32 alternating by row, cube maximum, integer
-       maximum per row, 16 exponent lanes, P vector, row sum per row.
+     - Score conversion and table read, cube maximum, two score banks of 16
+       keys alternating by row, integer maximum per row, 16 exponent lanes,
+       P vector, row sum per row.
    * - PV array
-     - ``ARRAY_WIDTH`` products per cycle of the held P vector against one
-       transposed-V word, two exact 16-term sums, FP32 accumulation with
-       rescale.
+     - ``ARRAY_WIDTH`` products per cycle of the held P vector against
+       transposed-V data, one exact 16-term sum per 16 products, FP32
+       accumulation with rescale. Two dimensions per cycle at width 32 and
+       one at width 16.
    * - Output buffer
      - One fakeram_256x128 holding O as FP32, ``O[r, 4i .. 4i+3]`` at address
        ``16r + i``.
@@ -523,17 +556,21 @@ Units
 
 The softmax holds two score banks because rows run back to back. The first
 score of row ``r + 1`` is written at about the cycle at which the 16
-exponent lanes of row ``r`` read their scores.
+exponent lanes of row ``r`` read their scores. A bank entry keeps the
+interpolated mantissa of the key and its distance below the running cube
+maximum, so the exponent lanes need only an add and the E4M3 rounding once
+the row maximum is known.
 
 Cycle table
 -----------
 
-For a row issued at cycle ``t`` (an even cycle), the sequencer issues the K
+For a row whose K word 0 is issued at cycle ``t``, the sequencer issues the K
 reads of words 0 to 31 at cycles ``t`` to ``t + 31``. At width 16 each word
 is issued on two consecutive cycles, slice 0 and then slice 1, so the K phase
-takes 64 cycles. The two Q words of the row are read from the query buffer at
-``t`` and ``t + 1`` and arrive together with K words 0 and 1. Rows of a key
-cube follow each other with no gap.
+takes 64 cycles. The two Q words of the row are read from the query buffer
+together with slice 0 of K words 0 and 1, which is at ``t`` and ``t + 1`` at
+width 32 and at ``t`` and ``t + 2`` at width 16. They arrive at the QK array
+with those K words. Rows of a key cube follow each other with no gap.
 
 The handoff latency runs from the edge at which a K ring macro samples the
 address of the last K word of a row (cycle 0) to the edge at which the row's
@@ -566,36 +603,63 @@ sequencer's issue of that word is at cycle -2.
    * - 2
      - Transport register at the array
      - QK array
-   * - 3 to 5
-     - Products and alignment, reduction tree, final adder
+   * - 3
+     - Significand products, signs and exponent sums
+     - QK array
+   * - 4
+     - Alignment to the 2^-18 grid, carry-save reduction to four rows
+     - QK array
+   * - 5
+     - Carry-save accumulation over the words of the key
      - QK array
    * - 6
-     - Sum of the two halves of the key
+     - Final adder (sum and sum minus one), sign and magnitude
      - QK array
    * - 7
-     - FP32 rounding, score
+     - Leading-zero count and normalization
      - QK array
-   * - 8 to 9
-     - Cube maximum, integer running maximum
+   * - 8
+     - FP32 rounding, score register
+     - QK array
+   * - 9
+     - ``ceil(s)``, fraction of ``sx``, exponent table read
      - softmax
-   * - 10 to 12
-     - ``s - M``, table and interpolation, E4M3 rounding, output register
+   * - 10
+     - Interpolation product ``D[i] * t``, cube maximum
+     - softmax
+   * - 11
+     - Mantissa and distance into the score bank, row maximum and
+       ``delta_sat``
+     - softmax
+   * - 12
+     - 16 exponent lanes, E4M3 rounding, P output register
      - softmax
    * - 13
      - P vector captured at the PV array input
      - PV array
-   * - 21
-     - Output-buffer macro samples the write of the row's first O word
+   * - 26 (28)
+     - Output-buffer macro samples the write of the row's first O word,
+       at width 32 (16)
      - PV array, output buffer
 
 Cycles 0, 1, 2, 12 and 13 are fixed by the interfaces between units
 (``RING_LATENCY = 4`` from issue to transport register, ``QK_TO_P = 11`` from
-the transport register to the PV input). The split of cycles 3 to 12 is the
-planned one, and the QK array and softmax may move work between those cycles.
-The handoff is 2 + 11 = 13 cycles against the limit of 17, which leaves four
-cycles for wire stages if placement shows they are needed. The testbench
-measures it through the macro models (FIGURE ``handoff_cycles``, the largest
-value seen in a run), and its value is to be measured.
+the transport register to the PV input), and the table shows the stages
+between them as built. The handoff is 2 + 11 = 13 cycles against the limit
+of 17, which leaves four cycles for wire stages if placement shows they are
+needed. At width 16 the last K word is the second slice of word 31, and the
+handoff is the same 13 cycles.
+
+From the P capture at the PV input register to the edge at which the
+output-buffer macro samples the write of the row's first O word, the PV array
+takes 13 cycles at width 32 and 15 at width 16, because at width 16 the four
+dimensions of the first O word complete two cycles later. The package gives
+this figure as ``pv_to_obuf_write(ARRAY_WIDTH)``. The testbench measures the
+handoff through the macro models as the time from the K-ring macro read of a
+row's last K word to that write, less this figure, on every row of the first
+key cube of each query (FIGURE ``handoff_cycles``, the largest value seen in
+a run). The bench run on commit 13d4fe2 measured 13 cycles at width 16, and
+the run on commit 3cf8e85 measured 13 at width 32.
 
 The sequencer issues V word 0 of a row ``V_OFFSET`` cycles after K word 0 of
 the same row, with ``V_OFFSET = (32 * SLICES - 1) + QK_TO_P``, which is 42 at
@@ -607,9 +671,11 @@ issue point stalls.
 Issue rule
 ----------
 
-The sequencer issues a row only in an even cycle, which is a cycle in which
-its free-running ``parity`` register reads 0. K word 0 of every row therefore
-has the same parity. A row is issued when:
+The sequencer starts a row only in an even cycle, which is a cycle in which
+its free-running ``parity`` register reads 0. K word 0 of the row is then in
+the issue register in the next cycle, in which ``parity`` reads 1, and the
+same holds for every row, so every fixed-latency path after the issue
+register keeps its parity. A row is started when:
 
 * the K and V cubes of its key cube are completely filled,
 * the Q cube of its query is completely filled, and
@@ -617,7 +683,7 @@ has the same parity. A row is issued when:
   normalizer has read that row of the previous query.
 
 Key cubes and query cubes follow each other with no gap when these hold.
-After an abort the sequencer issues no new row, except that a key cube that
+After an abort the sequencer starts no new row, except that a key cube that
 is the last of its query is issued to its end.
 
 Output buffer parity
@@ -625,11 +691,13 @@ Output buffer parity
 
 The output buffer is one single-port macro that the PV array both reads and
 writes. The PV array updates two dimensions per cycle at width 32, so each O
-word of four dimensions is read once and written once every two cycles.
-Every path after the issue point has a fixed latency, and rows issue only on
-even cycles, so the PV array's reads reach the macro on even cycles and its
-writes on odd cycles. A stall of odd length before a row cannot move the
-reads onto the write cycles of the previous row.
+word of four dimensions is read once and written once every two cycles. At
+width 16 it updates one dimension per cycle, and each O word is read and
+written once every four cycles. Every path after the issue point has a fixed
+latency, and rows start only on even cycles, so the PV array's reads reach
+the macro on even cycles and its writes on odd cycles. A stall of odd length
+before a row cannot move the reads onto the write cycles of the previous
+row.
 
 In the first key cube of a query the PV array writes without reading, and
 the normalizer reads the finished rows of the previous query on the even
@@ -644,40 +712,70 @@ cycles, and takes ``l[r]`` from the softmax with it. The next query's first
 key cube overwrites ``l[r]`` and ``O`` of row ``r``, which is why row ``r``
 of that cube is issued only after the normalizer has read the row. Two
 dividers produce four quotients every two cycles, which is one beat of eight
-BF16 values every four cycles and one row of eight beats every 32 cycles,
-the same rate at which rows issue.
+BF16 values every four cycles and one row of eight beats every 32 cycles.
+That is the rate at which rows issue at width 32, and twice the rate at
+width 16.
 
 The results FIFO is four beats deep, counting the ``res_data`` register. The
-normalizer reserves a place in it before it reads the first O word of a
-beat, so a beat never waits inside the divider pipeline, and the normalizer
-stops reading when no place is free. With ``res_ready`` held low,
-the first key cube of the next query waits at the issue rule above, and
-nothing in flight is lost.
+normalizer reserves a place in it when the read of a beat's first O word is
+granted, so a beat never waits inside the divider pipeline, and the
+normalizer stops reading when no place is free. The result port returns the
+place when the consumer accepts the beat. With ``res_ready`` high, the grant
+and the returned place are 14 cycles apart, within the 16 cycles that four
+beats allow at one beat every four cycles, so four beats keep up with one
+row every 32 cycles. With ``res_ready`` held low, the first key cube of the
+next query waits at the issue rule above, and nothing in flight is lost.
 
 Throughput
 ----------
 
 An interior query cube has 27 key cubes of 16 rows, and each row takes 32
 cycles of K reads at width 32, so it needs 27 x 512 = 13,824 cycles of array
-work. The specification's limit is 14,500 cycles, which leaves 676 cycles of
-overhead per query cube.
+work. The specification's limit is 14,500 cycles at width 32, which leaves
+676 cycles of overhead per query cube. Throughput scales with the width, so
+the limit at width 16 is 29,000 cycles against 27,648 cycles of array work.
 
 Rows, key cubes and query cubes follow each other without idle cycles when
-their data is present. The overhead comes from the query boundary. The PV
-reads of the last key cube occupy every even cycle of the output buffer until
-the V phase of row 15 ends, about 80 cycles after row 15 is issued. Only then
-can the normalizer read row 0, and row 0 of the next query waits for it. We
-estimate about 80 cycles per query cube for this wait. From then on the
-normalizer stays one row ahead of the issue. Fill writes do not slow the
-reads, because reads have priority. Fills stall the issue only if the NoC
-stop answers too slowly. A query needs at most 9 new cubes, 608 fill words
-in about 13,800 cycles, and five of the nine can be fetched a full query
-ahead.
+their data is present. At width 32 the overhead comes from the query
+boundary. The PV reads of the last key cube occupy every even cycle of the
+output buffer until the V phase of row 15 ends, about 80 cycles after row 15
+is issued. Only then can the normalizer read row 0, and row 0 of the next
+query waits for it. From then on the normalizer stays one row ahead of the
+issue. At width 16 the PV array reads on only every other even cycle, so the
+normalizer reads each row of the last key cube as soon as it is finished,
+and the boundary costs nothing. Fill writes do not slow the reads, because
+reads have priority. Fills stall the issue only if the NoC stop answers too
+slowly. A query needs at most 9 new cubes, 608 fill words in about 13,800
+cycles at width 32, and five of the nine can be fetched a full query ahead.
 
-The expected figure is therefore about 13,900 cycles per interior query
-cube. The testbench's workload run measures it (FIGURE ``cube_cycles``, with
-``res_ready`` held high), and its value is to be measured. At width 16 every
-cycle count doubles.
+The testbench's workload run measures the interval between the last result
+beats of query cubes 12 and 13 of a 3x3x3 volume, where query 13 is the
+centre cube, with ``res_ready`` held high and prompt fills (FIGURE
+``cube_cycles``).
+
+.. list-table:: Interior query cube, workload run
+   :header-rows: 1
+   :widths: 16 18 18 18 30
+
+   * - Width
+     - Array work
+     - Measured
+     - Limit
+     - Run
+   * - 16 (shipped)
+     - 27,648
+     - 27,648
+     - 29,000
+     - Bench on commit 13d4fe2
+   * - 32
+     - 13,824
+     - 13,904
+     - 14,500
+     - Bench on commit 3cf8e85
+
+At width 32 the 80 cycles of overhead are the query-boundary wait estimated
+above. At width 16 the measured figure is the array work alone, which is
+13,824 cycles scaled to width 32.
 
 
 Clocks, resets and test
@@ -708,10 +806,19 @@ asynchronous assertion would drive the port outputs at an arbitrary phase of
 the neighbour's clock. The synchronizer output ``core_rst_sync`` feeds the
 ``port_hold`` register, which is the first stage of the reset tree. It closes
 the ports by clearing the ``req_valid``, ``fill_ready`` and ``res_valid``
-registers. The internal accept terms are gated no earlier than those
-registers fall, so a transfer is either completed on both sides of a port or
-not at all. The functional reset tree follows ``port_hold`` by at least one more
-register stage, replicated with one flop per major unit. The ports are thus
+registers at the next edge. A transfer counts exactly when the port's output
+register and the neighbour's signal are both 1, and ``port_hold`` is not
+ANDed into the accept terms. At the edge at which an output register falls,
+it was still 1, so the neighbour can complete a transfer there, and the block
+counts it too. A transfer is therefore completed on both sides of a port or
+not at all.
+
+The functional reset tree follows ``port_hold`` by one register stage, with
+one register per unit placed beside it: ``rst_walker``, ``rst_seq``,
+``rst_fill``, ``rst_ring_k``, ``rst_ring_v``, ``rst_qbuf``, ``rst_qk``,
+``rst_softmax``, ``rst_pv``, ``rst_obuf`` (output buffer), ``rst_norm``,
+``rst_result`` and ``rst_cdc``. ``port_hold`` itself goes to the fill unit
+and the result port, which hold the port registers. The ports are thus
 closed at or before the edge at which any logic behind them is reset, and
 they open only after that logic has left reset.
 
@@ -722,9 +829,10 @@ is in reset.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles with the clock
 running. Two cycles pass the synchronizer, one sets ``port_hold``, one loads
-the reset tree and one applies the reset to the units. The clock-gate
-enables take the reset into account one edge later, and the rest is margin.
-The exact timing at the ports is in :ref:`resets`.
+the reset tree and one applies the reset to the units. The clock gates open
+with the unit's reset register itself, so a gated unit is reset at the same
+edge, and the rest is margin. The exact timing at the ports is in
+:ref:`resets`.
 
 Crossings
 ---------
@@ -735,6 +843,12 @@ Start and abort are four-phase level handshakes. The pclk side holds
 ``start_req`` low. Abort works the same way with ``abort_req`` and
 ``abort_ack``. A reset of either side clears a level, and a cleared level
 never looks like a new request.
+
+The level synchronizers (``sync_bit``) have no reset in either stage. The
+first stage then takes only the foreign signal, and the chain keeps tracking
+the other domain while its own domain is in reset, so the first APB access
+after an APB reset already sees the core's real status. With a reset output
+stage, that access read ``BUSY = 0`` during a running walk.
 
 The core keeps a core-in-reset flag, ``core_rst_flag``. The core reset sets
 it, and the core clears it only when it sees the synchronized acknowledge
@@ -758,8 +872,15 @@ keep the multi-bit count consistent in pclk:
 * At a start the core clears the count and raises busy no later than the edge
   at which it raises ``start_ack``, and the pclk side shows ``DONE_COUNT`` as
   0 while ``start_req`` is set.
-* At the end of a walk, busy falls at least one ``clk`` edge after the last
-  update of the count, so a read that sees ``BUSY = 0`` sees the final count.
+* The core's busy stays 1 for 16 ``clk`` cycles after every increment of
+  the count, which is longer than one pclk period, so a read that sees
+  ``BUSY = 0`` at the end of a walk sees the final count.
+
+The core's aborting flag is set by an accepted abort and holds until the
+cycle after the core's busy has fallen, and the pclk side shows ABORTING only
+together with BUSY. Without the hold, ABORTING could fall during the 16
+cycles in which busy is held after the last delivered query cube, and a read
+there showed BUSY without ABORTING.
 
 ``EXTENT`` is a pclk register that cannot change while ``BUSY`` reads 1,
 which includes the time ``start_req`` is pending, so the core samples it once
@@ -770,12 +891,39 @@ Clock gating
 
 The QK array, softmax, PV array, normalizer and walker run on gated clocks
 from integrated clock-gate cells (``ICGx*_ASAP7_75t_*``) behind the
-``clock_gate`` wrapper in the top module. Each enable is the registered
-``unit busy OR input arriving next cycle``, ORed with the unit's reset, so
-that gated flip-flops see clock edges while in reset. Without that term, a
-unit whose gate was closed would keep its state through a reset, and a
-random valid bit at power-up would become an extra result beat. The ICG test
-enable is ``scan_en``.
+``clock_gate`` wrapper in the top module. Each gate has an enable register
+on the free-running clock, loaded one cycle ahead of the work from the busy
+outputs of the unit and of the unit that feeds it, or of the ring that feeds
+an array. A unit's busy is 1 in the
+cycle before any of its output valid signals rises and while anything valid
+is inside it, so the gate of the next unit, registered from it, is open at
+the capturing edge.
+
+.. list-table:: Clock-gate enable registers
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Enable register loaded from
+   * - Walker
+     - walker busy, ``walk_command_pending``
+   * - QK array
+     - K ring read pending, QK array busy
+   * - Softmax
+     - QK array busy, softmax busy
+   * - PV array
+     - V ring read pending, softmax busy, PV array busy
+   * - Normalizer
+     - PV array busy, normalizer busy, ``walk_command_pending``
+
+``walk_command_pending`` comes from the crossings. It is 1 for one cycle
+after they accept a start or an abort, one cycle before the ``walk_start``
+or ``walk_abort`` pulse, so the pulse always meets an edge of
+the walker's and the normalizer's gated clocks. Each gate's enable is also
+ORed with the unit's reset, so that gated flip-flops see clock edges while in
+reset. Without that term, a unit whose gate was closed would keep its state
+through a reset, and a random valid bit at power-up would become an extra
+result beat. The ICG test enable is ``scan_en``.
 
 Scan
 ----
@@ -861,8 +1009,11 @@ sizes come out as follows.
 At 9,000 um\ :sup:`2` of cells the same rules give about 266 x 200 um. The
 ring blocks and the south strip set a minimum core height of 189.5 um, so a
 netlist below about 8,000 um\ :sup:`2` keeps that height and the outline
-becomes a little narrower than 4:3. The cell area is to be measured at first
-synthesis, and the final outline and utilization come from the floorplan
+becomes a little narrower than 4:3. The first synthesis, at width 32
+(commit 3cf8e85), gave 11,931 um\ :sup:`2` of standard cells before scan
+insertion, the 36,839 um\ :sup:`2` of its area report less the macros'
+24,908 um\ :sup:`2` in the Liberty models. The shipped width-16 netlist sets
+the outline, and the final outline and utilization come from the floorplan
 script's report.
 
 Ring blocks
@@ -970,6 +1121,8 @@ Signals are routed on M1 to M7 only. The logic power and the drop are to be
 measured from the workload's activity.
 
 
+.. _budgets:
+
 Budgets
 =======
 
@@ -984,7 +1137,8 @@ Budgets
      - About 51,000 at width 32: QK array 14k, PV array 15k, softmax 11k,
        normalizer and results FIFO 4k, walker, sequencer, fill unit and rings
        with their falling-edge SRAM input registers 6k, APB and crossings 1k.
-     - To be measured at first synthesis
+     - 91,894 at width 32 (see below). Width 16, as shipped, to be measured
+       at the next synthesis
    * - Setup
      - 889 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% derates on cells
        and nets, 10% on the macros, whose timing has a typical view only
@@ -1010,12 +1164,13 @@ Budgets
      - At most 21 mV per rail at the typical corner
      - To be measured
    * - Throughput
-     - Interior query cube at most 14,500 cycles at width 32, about 13,900
-       expected
-     - To be measured
+     - Interior query cube at most 14,500 cycles at width 32 and 29,000 at
+       width 16, about 13,900 expected at width 32
+     - 27,648 at width 16 (commit 13d4fe2), 13,904 at width 32 (commit
+       3cf8e85)
    * - Handoff
      - At most 17 cycles, 13 planned
-     - To be measured
+     - 13 at width 16 (commit 13d4fe2) and at width 32 (commit 3cf8e85)
    * - Routing
      - No global-routing overflow, signals on M1 to M7
      - To be measured
@@ -1023,3 +1178,44 @@ Budgets
 The macro timing rests on the kit's typical-only SRAM models, so the ring
 read path and the macro setup and hold figures are estimates until a corner
 model is available.
+
+The cell count comes from the first ORFS synthesis (ASAP7, LVT and SLVT
+libraries, hierarchy kept) of the RTL of commit 3cf8e85 at width 32. The
+hand estimate was low by almost a factor of two overall, and most of all in
+the rings and control units.
+
+.. list-table:: Cells of the first synthesis, width 32, commit 3cf8e85
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Unit
+     - Cells
+     - Plan
+   * - PV array (two 16-term sums and FP32 accumulators)
+     - 23,701
+     - 15,000
+   * - QK array
+     - 19,982
+     - 14,000
+   * - Softmax
+     - 15,128
+     - 11,000
+   * - Normalizer (two dividers of 3,559 each) and result port
+     - 10,696
+     - 4,000
+   * - K ring and V ring (4,722 each with their SRAM input registers),
+       walker, sequencer, fill unit, query buffer, output buffer
+     - 21,474
+     - 6,000
+   * - APB registers, crossings, synchronizers, clock gates, top
+     - 913
+     - 1,000
+   * - Total
+     - 91,894
+     - 51,000
+
+The rule for the width was to ship the supported width whose count is
+nearest the planned 50,000 cells, which is 16. Of the units, only the QK
+and PV arrays change size with the width, apart from the sequencer's
+counters. The other units counted 48,211 cells at width 32 and keep about
+that size at width 16, so the block will stay above the planned 50,000 cells.
