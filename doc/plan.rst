@@ -34,9 +34,10 @@ is built the way it is.
 
 The array width (parameter ``ARRAY_WIDTH``, products per cycle in each array)
 sets the size of the block. It was planned at 32, but the first synthesis at
-width 32 counted 91,894 cells against the planned 50,000 (see
-:ref:`budgets`). We therefore ship the supported width nearest the planned
-size, which is 16, set as ``ARRAY_WIDTH_DEFAULT`` in ``seguidilla_pkg``.
+width 32 counted 91,894 cells against the planned 50,000. We therefore ship
+the supported width nearest the planned size, which is 16, set as
+``ARRAY_WIDTH_DEFAULT`` in ``seguidilla_pkg``, and at which the synthesis
+counted 72,880 cells (see :ref:`budgets`).
 Width 32 remains supported and is built by overriding the parameter. No result
 depends on the width, since every step below rounds once. At width 16 a row
 takes twice as many cycles, while the handoff latency stays the same.
@@ -1009,12 +1010,13 @@ sizes come out as follows.
 At 9,000 um\ :sup:`2` of cells the same rules give about 266 x 200 um. The
 ring blocks and the south strip set a minimum core height of 189.5 um, so a
 netlist below about 8,000 um\ :sup:`2` keeps that height and the outline
-becomes a little narrower than 4:3. The first synthesis, at width 32
-(commit 3cf8e85), gave 11,931 um\ :sup:`2` of standard cells before scan
-insertion, the 36,839 um\ :sup:`2` of its area report less the macros'
-24,908 um\ :sup:`2` in the Liberty models. The shipped width-16 netlist sets
-the outline, and the final outline and utilization come from the floorplan
-script's report.
+becomes a little narrower than 4:3. The synthesis of the shipped width 16
+(RTL of commit 13d4fe2) gave 9,585 um\ :sup:`2` of standard cells before
+scan insertion, which is the 34,493 um\ :sup:`2` of its area report less the
+macros' 24,908 um\ :sup:`2` in the Liberty models. At width 32 (commit
+3cf8e85) the cells took 11,931 um\ :sup:`2`. The final outline and
+utilization come from the floorplan script's report on the width-16
+netlist.
 
 Ring blocks
 -----------
@@ -1137,8 +1139,8 @@ Budgets
      - About 51,000 at width 32: QK array 14k, PV array 15k, softmax 11k,
        normalizer and results FIFO 4k, walker, sequencer, fill unit and rings
        with their falling-edge SRAM input registers 6k, APB and crossings 1k.
-     - 91,894 at width 32 (see below). Width 16, as shipped, to be measured
-       at the next synthesis
+     - 72,880 at width 16, as shipped (commit 13d4fe2), and 91,894 at width
+       32 (commit 3cf8e85), see below
    * - Setup
      - 889 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% derates on cells
        and nets, 10% on the macros, whose timing has a typical view only
@@ -1179,43 +1181,51 @@ The macro timing rests on the kit's typical-only SRAM models, so the ring
 read path and the macro setup and hold figures are estimates until a corner
 model is available.
 
-The cell count comes from the first ORFS synthesis (ASAP7, LVT and SLVT
-libraries, hierarchy kept) of the RTL of commit 3cf8e85 at width 32. The
-hand estimate was low by almost a factor of two overall, and most of all in
-the rings and control units.
+The cell counts come from ORFS synthesis (ASAP7, LVT and SLVT libraries,
+hierarchy kept) of the RTL of commit 13d4fe2 at the shipped width 16 and of
+commit 3cf8e85 at width 32. The hand estimate for width 32 was low by almost
+a factor of two overall, and most of all in the rings and control units.
 
-.. list-table:: Cells of the first synthesis, width 32, commit 3cf8e85
+.. list-table:: Cells by unit after synthesis
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 18 18 18
 
    * - Unit
-     - Cells
-     - Plan
-   * - PV array (two 16-term sums and FP32 accumulators)
+     - Width 16
+     - Width 32
+     - Plan at 32
+   * - PV array (16-term sums and FP32 accumulators)
+     - 12,951
      - 23,701
      - 15,000
    * - QK array
+     - 12,277
      - 19,982
      - 14,000
    * - Softmax
+     - 15,002
      - 15,128
      - 11,000
-   * - Normalizer (two dividers of 3,559 each) and result port
+   * - Normalizer (two dividers) and result port
+     - 10,322
      - 10,696
      - 4,000
-   * - K ring and V ring (4,722 each with their SRAM input registers),
-       walker, sequencer, fill unit, query buffer, output buffer
+   * - K ring and V ring with their SRAM input registers, walker,
+       sequencer, fill unit, query buffer, output buffer
+     - 21,414
      - 21,474
      - 6,000
    * - APB registers, crossings, synchronizers, clock gates, top
+     - 914
      - 913
      - 1,000
    * - Total
+     - 72,880
      - 91,894
      - 51,000
 
 The rule for the width was to ship the supported width whose count is
-nearest the planned 50,000 cells, which is 16. Of the units, only the QK
-and PV arrays change size with the width, apart from the sequencer's
-counters. The other units counted 48,211 cells at width 32 and keep about
-that size at width 16, so the block will stay above the planned 50,000 cells.
+nearest the planned 50,000 cells, which is 16. Of the units, only the QK and
+PV arrays change size with the width. The other units counted 47,652 cells
+at width 16 and 48,211 at width 32, so even at width 16 the block is 72,880
+cells, 46% above the plan.
