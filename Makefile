@@ -167,12 +167,14 @@ flow-ci: flow-early
 #   make model-test      the reference model's own tests
 #   make cases           regenerate tests/cases from the model
 #   make bench           lock, design and bench checks of signoff
+#   make bench-w16       the top-level bench with ARRAY_WIDTH 16 as default (bench-wN for width N)
+#   make xcheck          four-state reset check of the synthesized netlist (Icarus)
 #   make ci              what every landing runs
 
 SIGNOFF_CONFIG := signoff/seguidilla_attn.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model-test cases bench verify ci
+.PHONY: model-test cases bench verify xcheck ci
 model-test:
 	python3 -m pytest tests/model -q
 
@@ -185,4 +187,10 @@ bench:
 verify:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/verify
 
-ci: model-test verify flow-ci
+bench-w%: FORCE
+	scripts/bench_width.sh $*
+
+xcheck:
+	scripts/xcheck/run.sh
+
+ci: model-test verify flow-ci bench-w16 xcheck
