@@ -193,4 +193,4 @@ bench-w%: FORCE
 xcheck:
 	scripts/xcheck/run.sh
 
-ci: model-test verify flow-ci bench-w16 xcheck
+ci: model-test verify bench-w32 xcheck flow-ci

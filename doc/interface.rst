@@ -477,7 +477,12 @@ Both resets
 -----------
 
 When both domains are reset together, for example at power-up, every
-register takes its reset value. The release order is free. A START written
+register takes its reset value. At power-up the core side reads the APB
+side's handshake registers as soon as the core leaves reset, so ``rst_n``
+must stay low until ``presetn`` has been low for at least two rising edges
+of a running ``pclk``. Otherwise the core can sample the APB side's
+power-up state and start a walk that nobody requested. After both domains
+have taken their reset, the release order is free. A START written
 after the APB domain has left reset and before the core has is held, and
 the walk starts once the core has left reset.
 

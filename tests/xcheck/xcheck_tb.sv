@@ -118,9 +118,11 @@ module xcheck_tb;
     apb_penable = 1'b0;
   endtask
 
-  // Core reset
+  // Core reset, released only once the APB domain has taken its reset (power-up rule)
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
+    repeat (2) @(posedge pclk);
+    @(posedge clk);
     #(CLK_PERIOD / 4);
     rst_n = 1'b1;
   end
