@@ -73,8 +73,8 @@ $(4): $(FLOW_STAMPS)/$(1).md5
 	@mv $(4).tmp $(4)
 endef
 
-# Synthesis (ORFS)
-FLOW_SYNTH_INPUTS = $(FLOW_RTL_FILES) flow/config.mk $(FLOW_SDC)
+# Synthesis (ORFS); the clock period for mapping is set in flow/config.mk.
+FLOW_SYNTH_INPUTS = $(FLOW_RTL_FILES) flow/config.mk flow/synth_keep_copies.tcl
 
 $(FLOW_STAMPS)/synth.md5: $(FLOW_SYNTH_INPUTS) FORCE
 	$(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS))
@@ -93,7 +93,8 @@ $(eval $(call flow_stage,pins,flow/tcl/pin_place.tcl,$(FLOW_PNR)/2_3_macros.odb,
 $(eval $(call flow_stage,taps,flow/tcl/tapcell.tcl,$(FLOW_PNR)/2_4_pins.odb,$(FLOW_PNR)/2_5_taps.odb))
 $(eval $(call flow_stage,pdn,flow/tcl/pdn.tcl,$(FLOW_PNR)/2_5_taps.odb,$(FLOW_PNR)/2_6_pdn.odb))
 $(eval $(call flow_stage,global_place,flow/tcl/global_place.tcl,$(FLOW_PNR)/2_6_pdn.odb,$(FLOW_PNR)/3_1_global_place.odb))
-$(eval $(call flow_stage,repair,flow/tcl/repair.tcl,$(FLOW_PNR)/3_1_global_place.odb,$(FLOW_PNR)/3_2_placed.odb))
+$(eval $(call flow_stage,scan_stitch,flow/tcl/scan_stitch.tcl,$(FLOW_PNR)/3_1_global_place.odb,$(FLOW_PNR)/3_1_stitched.odb))
+$(eval $(call flow_stage,repair,flow/tcl/repair.tcl,$(FLOW_PNR)/3_1_stitched.odb,$(FLOW_PNR)/3_2_placed.odb))
 $(eval $(call flow_stage,cts,flow/tcl/cts.tcl,$(FLOW_PNR)/3_2_placed.odb,$(FLOW_PNR)/4_1_cts.odb))
 
 .PHONY: synth scan floorplan place cts
@@ -146,11 +147,24 @@ flow-record: flow-reports
 		$(FLOW_REPORTS)/placed_vt_mix.txt $(FLOW_REPORTS)/cts_vt_mix.txt $(FLOW_REPORTS)/cts_clock_tree.txt \
 		$(FLOW_REPORTS)/placed.png $(FLOW_RECORD)/
 	@sed -n '1,/^Startpoint/p' $(FLOW_REPORTS)/placed_timing.txt | grep -v '^Startpoint' > $(FLOW_RECORD)/placed_timing.txt
-	@sed -n '/^Failing endpoints/,$$p' $(FLOW_REPORTS)/placed_timing.txt | head -n 42 >> $(FLOW_RECORD)/placed_timing.txt
+	@sed -n '/^The 300 worst endpoints/,$$p' $(FLOW_REPORTS)/placed_timing.txt | head -n 42 >> $(FLOW_RECORD)/placed_timing.txt
 	@sed -n '1,/^Startpoint/p' $(FLOW_REPORTS)/cts_timing.txt | grep -v '^Startpoint' > $(FLOW_RECORD)/cts_timing.txt
-	@sed -n '/^Failing endpoints/,$$p' $(FLOW_REPORTS)/cts_timing.txt | head -n 42 >> $(FLOW_RECORD)/cts_timing.txt
+	@sed -n '/^The 300 worst endpoints/,$$p' $(FLOW_REPORTS)/cts_timing.txt | head -n 42 >> $(FLOW_RECORD)/cts_timing.txt
 	@cp $(FLOW_REPORTS)/placed_congestion.txt $(FLOW_RECORD)/placed_congestion.txt
 	@echo "flow: excerpts in $(FLOW_RECORD)"
+
+# Scan flush of the placed netlist: chains traced in the database, then shifted in Verilator
+SCAN_BUILD := build/scan
+
+.PHONY: scan-flush scan-record
+scan-flush: $(FLOW_PLACED)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 scripts/scan_flush/flush.py --db $(FLOW_PLACED) \
+		--stitch-report $(FLOW_REPORTS)/scan_chains.txt --out $(SCAN_BUILD) --threads 4
+
+# Short excerpts of the chain report and the flush, committed under runs/scan
+scan-record: scan-flush
+	@mkdir -p runs/scan
+	@cp $(FLOW_REPORTS)/scan_chains.txt $(SCAN_BUILD)/flush.txt runs/scan/
 
 # Early sign-off of the placed database: constraints, exceptions and taps
 .PHONY: flow-early flow-ci

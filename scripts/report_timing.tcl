@@ -18,14 +18,11 @@ report_checks -path_delay max -group_path_count 5 -corner SS -fields {fanout cap
 sta::redirect_file_end
 
 # Register pairs: the worst path of each of the 300 worst endpoints, grouped by the
-# module paths of its start and end registers, with its cell count
+# module paths of its start and end registers, with its logic levels
 set pairs [dict create]
 set counts [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -corner SS -sort_by_slack] {
   set slack [get_property $path_end slack]
-  if { $slack > 0 } {
-    continue
-  }
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [get_property $path_end endpoint]]
   # Logic levels: driving pins after the launching register
@@ -43,7 +40,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpo
 }
 
 set file [open $out a]
-puts $file "\nFailing endpoints among the 300 worst, by start and end module (worst path of each pair)"
+puts $file "\nThe 300 worst endpoints at SS by start and end module: worst path of each pair, endpoint count, logic levels"
 puts $file [format "%8s %5s %6s  %s" slack count levels "start -> end"]
 foreach key [lsort -command { apply {{a b} { upvar pairs pairs; expr { [lindex [dict get $pairs $a] 0] < [lindex [dict get $pairs $b] 0] ? -1 : 1 } }} } [dict keys $pairs]] {
   lassign [dict get $pairs $key] slack start end depth

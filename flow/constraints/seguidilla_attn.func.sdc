@@ -12,10 +12,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their arcs and checks carry twice the margin.
+# The SRAM macros have a typical view only, so their arcs carry twice the margin and their
+# setup and hold requirements both grow by 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # Mode
@@ -66,6 +67,11 @@ set_input_delay {*}$outside -max 400 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 400 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+
+# scan_en is 0 here, so no scan_in value is ever captured. The kit's SI setup check does
+# not depend on SE, and every clk chain starts on a falling-edge flop half a cycle from its
+# port, so the setup check from scan_in is removed; the hold check stays.
+set_false_path -setup -from [get_ports {scan_in*}]
 
 # Scan chain 7 shifts on pclk.
 set_input_delay {*}$apb_outside -max 400 $pclk_test_inputs

@@ -12,10 +12,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their arcs and checks carry twice the margin.
+# The SRAM macros have a typical view only, so their arcs carry twice the margin and their
+# setup and hold requirements both grow by 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # Mode

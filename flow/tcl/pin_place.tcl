@@ -69,7 +69,8 @@ lappend excluded top:[expr { $x0 - $halo }]-[expr { $x1 + $halo }]
 lappend excluded top:0-[expr { $k_block_right + $halo }] top:[expr { $v_block_left - $halo }]-$die_width
 
 # The core clock enters at the southwest corner, where the neighbouring engine's spine tap is.
-place_pin -pin_name clk -layer M4 -location [list 0 [expr { 2 * $halo }]] -pin_size {0.048 0.024}
+# place_pin takes the pin's centre.
+place_pin -pin_name clk -layer M4 -location [list 0.024 [expr { 2 * $halo }]] -pin_size {0.048 0.024}
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}[concat {*}[lmap region $excluded { list -exclude $region }]]
 
