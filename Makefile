@@ -151,6 +151,7 @@ flow-record: flow-reports
 	@sed -n '1,/^Startpoint/p' $(FLOW_REPORTS)/cts_timing.txt | grep -v '^Startpoint' > $(FLOW_RECORD)/cts_timing.txt
 	@sed -n '/^The 300 worst endpoints/,$$p' $(FLOW_REPORTS)/cts_timing.txt | head -n 42 >> $(FLOW_RECORD)/cts_timing.txt
 	@cp $(FLOW_REPORTS)/placed_congestion.txt $(FLOW_RECORD)/placed_congestion.txt
+	@if [ -f $(FLOW_REPORTS)/early_signoff.txt ]; then grep -v '^signoff ' $(FLOW_REPORTS)/early_signoff.txt > $(FLOW_RECORD)/early_signoff.txt; fi
 	@echo "flow: excerpts in $(FLOW_RECORD)"
 
 # Scan flush of the placed netlist: chains traced in the database, then shifted in Verilator
@@ -169,7 +170,9 @@ scan-record: scan-flush
 # Early sign-off of the placed database: constraints, exceptions and taps
 .PHONY: flow-early flow-ci
 flow-early: $(FLOW_PLACED)
-	signoff run signoff/seguidilla_attn.toml -j $(FLOW_THREADS) --early $(FLOW_PLACED) --out $(FLOW_BUILD)/signoff_early
+	@signoff run signoff/seguidilla_attn.toml -j $(FLOW_THREADS) --early $(FLOW_PLACED) \
+		--out $(FLOW_BUILD)/signoff_early > $(FLOW_REPORTS)/early_signoff.txt 2>&1; \
+		status=$$?; cat $(FLOW_REPORTS)/early_signoff.txt; exit $$status
 
 # Landing checks of the physical flow: through placement, then early sign-off
 flow-ci: flow-early

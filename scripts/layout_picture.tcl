@@ -32,7 +32,7 @@ proc layout_picture_save { } {
   gui::clear_selections
 
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr { $height / 1200.0 }] $::env(PICTURE_OUT)
+  save_image -resolution [expr { $height / 800.0 }] $::env(PICTURE_OUT)
 }
 
 read_db $::env(PICTURE_DB)

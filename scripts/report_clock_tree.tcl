@@ -66,5 +66,79 @@ foreach key [lsort [dict keys $arrivals]] {
   puts $out "      earliest $earliest"
   puts $out "      latest   $latest"
 }
+
+# Registers on port paths: reached from an input port, or reaching an output port, through
+# combinational cells only
+proc is_register { inst } {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc trace_registers { net forward depth } {
+  upvar 1 found found
+  upvar 1 visited visited
+  if { $net eq "NULL" || $depth > 40 || [dict exists $visited [$net getName]] } {
+    return
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_register $inst] } {
+      # Database names escape brackets; the timer's do not.
+      if { [[$iterm getMTerm] getName] in {D QN} } {
+        dict set found [string map {\\ ""} [$inst getName]] 1
+      }
+    } elseif { ![[$inst getMaster] isBlock] } {
+      foreach other [$inst getITerms] {
+        if { $forward ? [$other isOutputSignal] : [$other isInputSignal] } {
+          trace_registers [$other getNet] $forward [expr { $depth + 1 }]
+        }
+      }
+    }
+  }
+}
+
+set found [dict create]
+set visited [dict create]
+# Clocks, asynchronous resets and the test pins (constant or unstitched in functional mode) aside
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode|scan_in.*|scan_out.*)$} [$bterm getName]] } {
+    continue
+  }
+  trace_registers [$bterm getNet] [expr { [$bterm getIoType] eq "INPUT" }] 0
+}
+set port_registers $found
+
+puts $out "\nRegisters on port paths: clock arrival less the clock's mean over its flops (ps)"
+puts $out [format "%-5s %-6s %6s %8s %8s  %s" clock corner count early late "farthest register"]
+foreach key [lsort [dict keys $arrivals]] {
+  lassign $key clock corner
+  set flops [lsearch -all -inline -index 0 [dict get $arrivals $key] flop]
+  lassign [stats $flops] count low high mean
+  set early 0.0
+  set late 0.0
+  set farthest ""
+  set found 0
+  foreach entry $flops {
+    lassign $entry kind time pin
+    if { ![dict exists $port_registers [file dirname $pin]] } {
+      continue
+    }
+    incr found
+    set offset [expr { $time - $mean }]
+    if { $offset < $early } {
+      set early $offset
+    }
+    if { $offset > $late } {
+      set late $offset
+    }
+    if { abs($offset) >= max(-$early, $late) } {
+      set farthest [file dirname $pin]
+    }
+  }
+  puts $out [format "%-5s %-6s %6d %8.1f %8.1f  %s" $clock $corner $found $early $late $farthest]
+}
 close $out
 puts [exec cat $::env(REPORT_OUT)]

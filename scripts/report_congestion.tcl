@@ -12,7 +12,15 @@ set lines [split [exec cat $::env(REPORT_OUT).full] "\n"]
 set out [open $::env(REPORT_OUT) w]
 puts $out "database [file tail $::env(FLOW_IN)]; global routing, a quarter of each layer's capacity held back"
 set keep 0
+set extra 0
 foreach line $lines {
+  if { [string match "*GRT-0102*" $line] } {
+    incr extra
+    continue
+  }
+  if { [string match "*GRT-0018*" $line] } {
+    puts $out $line
+  }
   if { [string match "*Layer*Resource*Demand*" $line] } {
     set keep 1
   }
@@ -26,4 +34,5 @@ foreach line $lines {
     puts $out $line
   }
 }
+puts $out "extra iterations to remove overflow: $extra"
 close $out
