@@ -1,0 +1,8 @@
+run,date_utc,commit,array_width,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc_violations,std_cells,std_cell_area_um2,result
+w32_synth,2026-12-20 00:00,3cf8e85,32,synthesis,,,,,,91894,11931,width 32 is 84% over the planned 50000 cells; ship width 16
+w32_place,2026-12-20 00:33,3cf8e85,32,placement,48.5,0,4.1,0 (estimate),,89845,12813,timing met at placement; rerun at width 16
+w16_place_noscan,2026-12-20 01:42,13d4fe2,16,trial clock tree,35.4 (placed) / n.a.,0,9.9,0 (estimate),,71477,10512,placement and tree before scan stitching; superseded
+scan_stitch_trial,2026-12-20 00:45,f23d6ab,16,placement (scratch),-211,-840,,,,,,scan_in to falling-edge chain heads is a half-cycle path; setup false path from scan_in in func
+w16_place_scan,2026-12-20 02:29,b3c6d82,16,trial clock tree,0.4,0,9.4,0 (estimate),,78615,11311,tree 422 ps insertion and 104 ps skew at SS against 350 and 80
+route_trial,2026-12-20 03:00,b3c6d82,16,detailed route (stopped),,,,0,3346 at 30%,,,DRT-0255 on clk at the die corner of an older database; stopped to free memory
+final_grt,2026-12-20 02:57,b9e722e,16,global route,2.6,,10.0,0,,79002,,no overflow; 387 hold buffers on scan paths
