@@ -13,6 +13,7 @@ FORCE:
 #
 # A stage reruns when the contents of its inputs change (md5 stamps), not their dates.
 
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/seguidilla_attn/base
@@ -211,3 +212,7 @@ xcheck:
 	scripts/xcheck/run.sh
 
 ci: model-test verify bench-w32 xcheck flow-ci
+
+# The README's picture, a smaller copy of the committed layout picture
+readme-picture: runs/flow/placed.png
+	convert $< -resize 640x runs/flow/placed_small.png
