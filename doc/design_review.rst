@@ -28,7 +28,9 @@ stays open until every run that covers it has passed.
        from the track count, a south strip of at least 20 um, outline about
        258 x 193 um.
      - Floorplan utilization report, placement congestion map
-     - Open
+     - Passed on commit b9e722e: outline 277.2 x 207.9 um, 45.7%
+       starting utilization over the placeable area, no overflow in the
+       placement congestion estimate
    * - R2
      - Reserving result credits at issue needs a FIFO of about 24 beats,
        and with 8 beats an interior cube takes about 14,600 cycles.
@@ -46,7 +48,8 @@ stays open until every run that covers it has passed.
      - SRAM inputs are launched by falling-edge registers beside the macro
        pins.
      - Timing reports at SS and FF
-     - Open
+     - Hold met at FF after the trial clock tree on commit b9e722e
+       (+9.4 ps worst over the block), sign-off timing open
    * - R4
      - The trunk from the southwest corner and the tree below it reach 280 to
        320 ps of insertion against a 300 ps target and a 350 ps limit.
@@ -54,7 +57,8 @@ stays open until every run that covers it has passed.
      - SLVT BUFx24 trunk with a non-default rule, one ICG level, every gated
        net given to CTS, trial clock tree on the first placed netlist.
      - Trial clock-tree report, timing reports at SS and FF
-     - Open
+     - Failing on commit b9e722e: the stock tree reaches 422 ps
+       insertion and 104 ps skew at SS, against 350 and 80
    * - R5
      - With rows back to back, row r+1 writes its first score while row r's
        exponent lanes still read the score buffer.
@@ -167,8 +171,11 @@ catch 28 of 30 mutants and 20 of 20 control mutants. The two surviving
 mutants change only timing, not any result seen at the ports. One changes
 the time for which the core holds busy after a delivered query cube
 (``delivery_hold``), and the other gives the walker's prefetch an empty
-fourth pass. No netlist simulation, timing report or placement report has
-been recorded yet, so every row that rests on one stays open.
+fourth pass. The same checks pass at width 16 in the landing run of commit b3c6d82.
+The floorplan, placement and trial clock-tree figures come from the flow
+run ``w16_place_scan`` (runs/runs.csv). No netlist simulation and no
+sign-off timing on extracted parasitics has been recorded yet, so every row
+that rests on one stays open.
 
 Fault found after the review
 ============================
