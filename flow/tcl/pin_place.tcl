@@ -69,8 +69,11 @@ lappend excluded top:[expr { $x0 - $halo }]-[expr { $x1 + $halo }]
 lappend excluded top:0-[expr { $k_block_right + $halo }] top:[expr { $v_block_left - $halo }]-$die_width
 
 # The core clock enters at the southwest corner, where the neighbouring engine's spine tap is.
-# place_pin takes the pin's centre.
-place_pin -pin_name clk -layer M4 -location [list 0.024 [expr { 2 * $halo }]] -pin_size {0.048 0.024}
+# place_pin takes the pin's centre, which must sit on an M4 track: off the track the detailed
+# router finds no access point on the pin (DRT-0255 on clk).
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set clk_y [lsearch -inline -integer -sorted -bisect [$m4_tracks getGridY] [ord::microns_to_dbu [expr { 2 * $halo }]]]
+place_pin -pin_name clk -layer M4 -location [list 0.042 [ord::dbu_to_microns $clk_y]] -pin_size {0.084 0.024}
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}[concat {*}[lmap region $excluded { list -exclude $region }]]
 
