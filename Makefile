@@ -97,13 +97,18 @@ $(eval $(call flow_stage,global_place,flow/tcl/global_place.tcl,$(FLOW_PNR)/2_6_
 $(eval $(call flow_stage,scan_stitch,flow/tcl/scan_stitch.tcl,$(FLOW_PNR)/3_1_global_place.odb,$(FLOW_PNR)/3_1_stitched.odb))
 $(eval $(call flow_stage,repair,flow/tcl/repair.tcl,$(FLOW_PNR)/3_1_stitched.odb,$(FLOW_PNR)/3_2_placed.odb))
 $(eval $(call flow_stage,cts,flow/tcl/cts.tcl,$(FLOW_PNR)/3_2_placed.odb,$(FLOW_PNR)/4_1_cts.odb))
+$(eval $(call flow_stage,global_route,flow/tcl/global_route.tcl,$(FLOW_PNR)/4_1_cts.odb,$(FLOW_PNR)/5_1_grt.odb))
+$(eval $(call flow_stage,detail_route,flow/tcl/detail_route.tcl,$(FLOW_PNR)/5_1_grt.odb,$(FLOW_PNR)/5_2_route.odb))
+$(eval $(call flow_stage,finish,flow/tcl/finish.tcl,$(FLOW_PNR)/5_2_route.odb,$(FLOW_BUILD)/final/seguidilla_attn.odb))
 
-.PHONY: synth scan floorplan place cts
+.PHONY: synth scan floorplan place cts route final
 synth: $(FLOW_RESULTS)/1_synth.odb
 scan: $(FLOW_PNR)/2_1_scan.odb
 floorplan: $(FLOW_PNR)/2_6_pdn.odb
 place: $(FLOW_PNR)/3_2_placed.odb
 cts: $(FLOW_PNR)/4_1_cts.odb
+route: $(FLOW_PNR)/5_2_route.odb
+final: $(FLOW_BUILD)/final/seguidilla_attn.odb
 
 # Reports
 # flow_report NAME, SCRIPT, DATABASE, EXTRA_ENV: one report file of a database
@@ -212,6 +217,11 @@ xcheck:
 	scripts/xcheck/run.sh
 
 ci: model-test verify bench-w32 xcheck flow-ci
+
+# Full sign-off from a clean checkout: every level to GDS, the command, and the project's own checks
+.PHONY: signoff
+signoff: final scan-flush xcheck bench-w32
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
 # The README's picture, a smaller copy of the committed layout picture
 readme-picture: runs/flow/placed.png

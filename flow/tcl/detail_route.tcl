@@ -1,0 +1,72 @@
+# Detailed route on the global routes, with a fixed seed and thread count
+source $::env(FLOW_TCL)/common.tcl
+
+# Port budgets follow the built tree.
+set ::clock_tree_built 1
+flow_open
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+if { ![grt::have_routes] } {
+  error "the input database has no global routes"
+}
+
+# The router's result depends on its seed and on how its work is split among threads, so
+# both are fixed: a rerun of the same database gives the same wires.
+set_thread_count 8
+set_routing_layers -signal M2-M7 -clock M4-M7
+set violations_file [flow_report_file detail_route_violations.rpt]
+file delete -force $violations_file
+detailed_route -or_seed 17 -output_drc $violations_file -verbose 1
+
+set violations [detailed_route_num_drvs]
+if { ![design_is_routed] } {
+  error "detailed route left unrouted nets"
+}
+
+# Signal wire length
+set length 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    set length [expr { $length + [$wire getLength] }]
+  }
+}
+set summary [flow_report_file detail_route.txt]
+set out [open $summary w]
+puts $out "database [file tail $::env(FLOW_IN)]"
+puts $out "violations $violations"
+puts $out "signal wire length [format %.0f [ord::dbu_to_microns $length]] um"
+close $out
+
+if { $violations > 0 } {
+  error "detailed route left $violations violations; see $violations_file"
+}
+
+# No antenna rules in the technology LEF; the check stands for the record.
+check_antennas -report_file [flow_report_file detail_route_antennas.rpt]
+
+flow_save
+
+# Timing on extracted parasitics
+# The database is written first: extraction drops the router's patches from the block.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+set spef [file join $::env(TMPDIR) seguidilla_attn_route_[pid].spef]
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+
+set out [open $summary a]
+foreach corner {SS FF} {
+  puts $out [format "%s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+close $out
