@@ -5,4 +5,6 @@ w16_place_noscan,2026-12-20 01:42,13d4fe2,16,trial clock tree,35.4 (placed) / n.
 scan_stitch_trial,2026-12-20 00:45,f23d6ab,16,placement (scratch),-211,-840,,,,,,scan_in to falling-edge chain heads is a half-cycle path; setup false path from scan_in in func
 w16_place_scan,2026-12-20 02:29,b3c6d82,16,trial clock tree,0.4,0,9.4,0 (estimate),,78615,11311,tree 422 ps insertion and 104 ps skew at SS against 350 and 80
 route_trial,2026-12-20 03:00,b3c6d82,16,detailed route (stopped),,,,0,3346 at 30%,,,DRT-0255 on clk at the die corner of an older database; stopped to free memory
-final_grt,2026-12-20 02:57,b9e722e,16,global route,2.6,,10.0,0,,79002,,no overflow; 387 hold buffers on scan paths
+final_grt,2026-12-20 02:57,b9e722e,16,global route,1.8,0,9.9,0,,79002,,no overflow; 387 hold buffers on scan paths; slack at SS and FF after repair
+final_drt_1,2026-12-20 03:29,b9e722e,16,detailed route (failed),,,,0,2864 at 40%,,,DRT-0255: clk pin 4 nm off its M4 track; pin snapped to the track (commit cad4827 and before)
+final_drt_2,2026-12-20 04:20,68f59a0,16,detailed route (running),,,,0,18620 after iteration 0,,,M2 end-of-line keep-out and recheck markers dominate; iteration 1 at 13323 after 30%

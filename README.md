@@ -18,8 +18,8 @@ on the same RTL, except where the row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 889 ps, slack >= 0 | +0.4 ps after the trial clock tree (estimated parasitics); +2.6 ps after global route | `runs/flow/cts_timing.txt`, run `final_grt` |
-| hold at FF | slack >= 0 | +9.4 ps after the trial tree | `runs/flow/cts_timing.txt` |
+| core clock, setup at SS with OCV | 889 ps, slack >= 0 | +0.4 ps after the trial clock tree (estimated parasitics); +1.8 ps after global route | `runs/flow/cts_timing.txt`, run `final_grt` |
+| hold at FF | slack >= 0 | +9.4 ps after the trial tree; +9.9 ps after global route | `runs/flow/cts_timing.txt` |
 | clock insertion delay | <= 350 ps | 422 ps (SS, latest sink) | `runs/flow/cts_clock_tree.txt` |
 | clock skew | <= 80 ps | 104 ps (SS) | `runs/flow/cts_clock_tree.txt` |
 | SLVT share of cells | <= 32% | 19.5% | `runs/flow/cts_vt_mix.txt` |
