@@ -56,5 +56,14 @@ puts $out "rows (placeable)         [format %.1f $row_area] um2, of which ring c
 puts $out "standard cells           [dict get $counts cells] cells, [format %.1f $cell_area] um2 (flops [dict get $counts flops], [format %.1f $flop_area] um2; buffers [dict get $counts buffers]); taps [dict get $counts taps]"
 puts $out "utilization over rows    [format %.1f [expr { 100.0 * $cell_area / $row_area }]]%"
 puts $out "utilization (rows less channels) [format %.1f [expr { 100.0 * $cell_area / $placeable }]]%"
+
+# Supply nets in one piece, every placed cell's and macro's supply pins on them
+foreach net {VDD VSS} {
+  if { [catch { check_power_grid -net $net } message] } {
+    puts $out "grid $net: $message"
+  } else {
+    puts $out "grid $net: all shapes and supply pins connected"
+  }
+}
 close $out
 puts [exec cat $::env(REPORT_OUT)]

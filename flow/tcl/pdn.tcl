@@ -52,15 +52,4 @@ add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
-# Every supply pin on the grid
-set report [open [flow_report_file pdn.txt] w]
-foreach net {VDD VSS} {
-  if { [catch { check_power_grid -net $net } message] } {
-    puts $report "$net: $message"
-  } else {
-    puts $report "$net: connected"
-  }
-}
-close $report
-
 flow_save
