@@ -57,8 +57,8 @@ stays open until every run that covers it has passed.
      - SLVT BUFx24 trunk with a non-default rule, one ICG level, every gated
        net given to CTS, trial clock tree on the first placed netlist.
      - Trial clock-tree report, timing reports at SS and FF
-     - Failing on commit b9e722e: the stock tree reaches 422 ps
-       insertion and 104 ps skew at SS, against 350 and 80
+     - Failing on commit 4d76f26: the trial tree reaches 394 ps
+       insertion and 83 ps skew at SS, against 350 and 80
    * - R5
      - With rows back to back, row r+1 writes its first score while row r's
        exponent lanes still read the score buffer.

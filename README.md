@@ -12,24 +12,24 @@ at the shipped array width of 16 products per cycle.
 
 ## Targets and results
 
-Figures come from commit b9e722e (flow run `w16_place_scan`, see
+Figures come from commit 4d76f26 (flow run `w16_tree_2`, see
 `runs/runs.csv`) and from `signoff run --only lock,design,bench,coverage,mutants`
 on the same RTL, except where the row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 889 ps, slack >= 0 | +0.4 ps after the trial clock tree (estimated parasitics); +1.8 ps after global route | `runs/flow/cts_timing.txt`, run `final_grt` |
-| hold at FF | slack >= 0 | +9.4 ps after the trial tree; +9.9 ps after global route | `runs/flow/cts_timing.txt` |
-| clock insertion delay | <= 350 ps | 422 ps (SS, latest sink) | `runs/flow/cts_clock_tree.txt` |
-| clock skew | <= 80 ps | 104 ps (SS) | `runs/flow/cts_clock_tree.txt` |
-| SLVT share of cells | <= 32% | 19.5% | `runs/flow/cts_vt_mix.txt` |
+| core clock, setup at SS with OCV | 889 ps, slack >= 0 | +32.5 ps placed, +9.0 ps after the trial clock tree (estimated parasitics); +1.8 ps after global route of the previous tree | `runs/flow/placed_timing.txt`, `runs/flow/cts_timing.txt`, run `final_grt` |
+| hold at FF | slack >= 0 | -0.6 ps after the trial tree (one `fill_data` input path, read in a fresh session); +9.9 ps after global route of the previous tree | `runs/flow/cts_timing.txt`, run `final_grt` | `runs/flow/cts_timing.txt` |
+| clock insertion delay | <= 350 ps | 394 ps (SS, latest sink; mean 346 ps) | `runs/flow/cts_clock_tree.txt` |
+| clock skew | <= 80 ps | 83 ps at SS, 90 ps at FF | `runs/flow/cts_clock_tree.txt` |
+| SLVT share of cells | <= 32% | 18.7% | `runs/flow/cts_vt_mix.txt` |
 | starting utilization | 46% | 45.7% (outline 277.2 x 207.9 um, 4:3) | `runs/flow/floorplan.txt` |
 | global-route overflow | 0 | 0 | run `final_grt` |
 | interior query cube at width 32 | <= 14,500 cycles | 13,824 (27,648 at the shipped width 16) | bench `workload` |
 | handoff, last K word to P at the PV array | <= 17 cycles | 13 | bench, every run |
 | bit-exact against the model | all beats | 9 of 9 bench runs pass, also at width 32 | `make verify`, `make bench-w32` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 2 survivors change only timing | `make verify` |
-| cells | about 50,000 (bar 100,000) | 72,880 synthesized, 78,615 after the tree | `doc/plan.rst`, `runs/flow/cts_vt_mix.txt` |
+| cells | about 50,000 (bar 100,000) | 72,880 synthesized, 78,447 after the tree | `doc/plan.rst`, `runs/flow/cts_vt_mix.txt` |
 | static IR drop | <= 3% per rail | not measured yet | |
 | DRC, LVS, routing, sign-off timing | clean | not run yet | |
 
@@ -43,8 +43,9 @@ hold met on estimated parasitics, and global routing without overflow. The
 early sign-off run on the placed database passes lock, placement taps, sdc,
 constrained and exceptions.
 
-Open: the clock tree misses both clock limits (422 ps insertion and 104 ps
-skew at SS against 350 and 80); detailed routing, fill and GDS of the current
+Open: the clock tree misses both clock limits (394 ps insertion and 83 ps
+skew at SS, 90 ps at FF, against 350 and 80), and one input hold path reads
+-0.6 ps at FF; detailed routing, fill and GDS of the current
 database; and the full `signoff run`, with IR drop, DRC, LVS, sign-off timing
 on extracted parasitics, gate-level simulation and equivalence. Each open item
 stands in `signoff/pending`. The records in `runs/records/` give the cause
