@@ -19,7 +19,7 @@ on the same RTL, except where the row names another run.
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, setup at SS with OCV | 889 ps, slack >= 0 | +32.5 ps placed, +9.0 ps after the trial clock tree (estimated parasitics); +1.8 ps after global route of the previous tree | `runs/flow/placed_timing.txt`, `runs/flow/cts_timing.txt`, run `final_grt` |
-| hold at FF | slack >= 0 | -0.6 ps after the trial tree (one `fill_data` input path, read in a fresh session); +9.9 ps after global route of the previous tree | `runs/flow/cts_timing.txt`, run `final_grt` | `runs/flow/cts_timing.txt` |
+| hold at FF | slack >= 0 | -0.6 ps after the trial tree (one `fill_data` input path, read in a fresh session); +9.9 ps after global route of the previous tree | `runs/flow/cts_timing.txt`, run `final_grt` |
 | clock insertion delay | <= 350 ps | 394 ps (SS, latest sink; mean 346 ps) | `runs/flow/cts_clock_tree.txt` |
 | clock skew | <= 80 ps | 83 ps at SS, 90 ps at FF | `runs/flow/cts_clock_tree.txt` |
 | SLVT share of cells | <= 32% | 18.7% | `runs/flow/cts_vt_mix.txt` |
