@@ -7,5 +7,5 @@ w16_place_scan,2026-12-20 02:29,b3c6d82,16,trial clock tree,0.4,0,9.4,0 (estimat
 route_trial,2026-12-20 03:00,b3c6d82,16,detailed route (stopped),,,,0,3346 at 30%,,,DRT-0255 on clk at the die corner of an older database; stopped to free memory
 final_grt,2026-12-20 02:57,b9e722e,16,global route,1.8,0,9.9,0,,79002,,no overflow; 387 hold buffers on scan paths; slack at SS and FF after repair
 final_drt_1,2026-12-20 03:29,b9e722e,16,detailed route (failed),,,,0,2864 at 40%,,,DRT-0255: clk pin 4 nm off its M4 track; pin snapped to the track (commit cad4827 and before)
-final_drt_2,2026-12-20 04:20,68f59a0,16,detailed route (running),,,,0,18620 after iteration 0,,,M2 end-of-line keep-out and recheck markers dominate; iteration 1 at 13323 after 30%
+final_drt_2,2026-12-20 05:11,68f59a0,16,detailed route (lost),,,,0,0 after 8 iterations,,,converged in 85 min on 8 threads (28.9 GB peak; 570022 um of wire) but the stage failed in its wire-length report before saving; script now saves first
 w16_tree_2,2026-12-20 04:56,4d76f26,16,trial clock tree,9.0,0,-0.6,0 (estimate),,78447,11168,leaf clusters of 30 sinks in 80 um: 394 ps insertion and 83 ps skew at SS (90 ps at FF); 6300 hold buffers mostly on scan links

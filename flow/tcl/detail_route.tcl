@@ -25,22 +25,13 @@ if { ![design_is_routed] } {
   error "detailed route left unrouted nets"
 }
 
-# Signal wire length
-set length 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    set length [expr { $length + [$wire getLength] }]
-  }
-}
+# The routed block is saved before any report, so that a report cannot lose a finished route.
+flow_save
+
 set summary [flow_report_file detail_route.txt]
 set out [open $summary w]
 puts $out "database [file tail $::env(FLOW_IN)]"
 puts $out "violations $violations"
-puts $out "signal wire length [format %.0f [ord::dbu_to_microns $length]] um"
 close $out
 
 if { $violations > 0 } {
@@ -49,8 +40,6 @@ if { $violations > 0 } {
 
 # No antenna rules in the technology LEF; the check stands for the record.
 check_antennas -report_file [flow_report_file detail_route_antennas.rpt]
-
-flow_save
 
 # Timing on extracted parasitics
 # The database is written first: extraction drops the router's patches from the block.

@@ -28,3 +28,21 @@ The clk pin's centre lay at y = 4.000 um, while the M4 tracks lie at
 access point on it. The pin stage now snaps the pin to the nearest M4 track
 below 4 um (3.996 um). The run was restarted from the tree with the pin
 moved to that track.
+
+The rerun (``final_drt_2``, commit 68f59a0, 8 threads) converged::
+
+    Number of violations = 18620, 1786, 742, 33, 9, 8, 8, 0
+    cpu time = 10:12:33, elapsed time = 01:25:22, memory = 25286.88 (MB), peak = 28877.86 (MB)
+    Total wire length = 570022 um.
+
+Iteration 0 left mostly M2 end-of-line keep-out, recheck and short markers
+where the cells' pins are reached, and the later iterations cleared them. The
+stage then stopped in its own wire-length summary::
+
+    Error: detail_route_8.tcl, 38 can't use non-numeric string as operand of "+"
+
+The summary ran before the database was saved, so the routed block was lost
+with the process. The stage now saves the database right after the router and
+before any report, and the wire-length loop is gone, since the router prints
+the total itself. The detailed route has to be run again, which did not fit in
+the time left.

@@ -31,7 +31,8 @@ on the same RTL, except where the row names another run.
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 2 survivors change only timing | `make verify` |
 | cells | about 50,000 (bar 100,000) | 72,880 synthesized, 78,447 after the tree | `doc/plan.rst`, `runs/flow/cts_vt_mix.txt` |
 | static IR drop | <= 3% per rail | not measured yet | |
-| DRC, LVS, routing, sign-off timing | clean | not run yet | |
+| detailed route | no violations | 0 violations after 8 iterations (85 min), database lost to a report error of the stage, since fixed | run `final_drt_2` |
+| DRC, LVS, sign-off timing | clean | not run yet | |
 
 ## Status
 
@@ -45,8 +46,9 @@ constrained and exceptions.
 
 Open: the clock tree misses both clock limits (394 ps insertion and 83 ps
 skew at SS, 90 ps at FF, against 350 and 80), and one input hold path reads
--0.6 ps at FF; detailed routing, fill and GDS of the current
-database; and the full `signoff run`, with IR drop, DRC, LVS, sign-off timing
+-0.6 ps at FF; the routed database, fill and GDS (the detailed route
+converged to no violations, but the stage lost its result to a report error,
+now fixed, and the rerun did not fit in the session); and the full `signoff run`, with IR drop, DRC, LVS, sign-off timing
 on extracted parasitics, gate-level simulation and equivalence. Each open item
 stands in `signoff/pending`. The records in `runs/records/` give the cause
 and the next step of each run.
