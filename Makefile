@@ -142,8 +142,26 @@ FLOW_PLACED_REPORTS := $(addprefix $(FLOW_REPORTS)/,placed_utilization.txt place
 	placed_timing.txt placed_congestion.txt placed.png)
 FLOW_CTS_REPORTS := $(addprefix $(FLOW_REPORTS)/,cts_vt_mix.txt cts_timing.txt cts_clock_tree.txt)
 
-.PHONY: flow-reports flow-record
+# The final database: timing and clock arrivals on extracted parasitics
+FLOW_FINAL := $(FLOW_BUILD)/final/seguidilla_attn.odb
+
+$(eval $(call flow_report,final_utilization,scripts/report_utilization.tcl,$(FLOW_FINAL)))
+$(eval $(call flow_report,final_vt_mix,scripts/report_vt_mix.tcl,$(FLOW_FINAL)))
+$(eval $(call flow_report,final_timing,scripts/report_timing.tcl,$(FLOW_FINAL),REPORT_CLOCK_TREE=1))
+$(eval $(call flow_report,final_clock_tree,scripts/report_clock_tree.tcl,$(FLOW_FINAL)))
+
+$(FLOW_REPORTS)/final.png: $(FLOW_FINAL) scripts/layout_picture.tcl
+	@echo "flow report: final.png"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$(abspath $<) PICTURE_OUT=$(abspath $@) \
+		openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_LOGS)/report_final_picture.log 2>&1 \
+		|| { tail -n 20 $(FLOW_LOGS)/report_final_picture.log; exit 1; }
+
+FLOW_FINAL_REPORTS := $(addprefix $(FLOW_REPORTS)/,final_utilization.txt final_vt_mix.txt \
+	final_timing.txt final_clock_tree.txt final.png)
+
+.PHONY: flow-reports flow-record flow-final-reports flow-final-record
 flow-reports: $(FLOW_PLACED_REPORTS) $(FLOW_CTS_REPORTS)
+flow-final-reports: $(FLOW_FINAL_REPORTS)
 
 # Short excerpts of the reports, committed under runs/flow
 FLOW_RECORD := runs/flow
@@ -160,12 +178,24 @@ flow-record: flow-reports
 	@if [ -f $(FLOW_REPORTS)/early_signoff.txt ]; then grep -v '^signoff ' $(FLOW_REPORTS)/early_signoff.txt > $(FLOW_RECORD)/early_signoff.txt; fi
 	@echo "flow: excerpts in $(FLOW_RECORD)"
 
-# Scan flush of the placed netlist: chains traced in the database, then shifted in Verilator
+# Short excerpts of the final reports, committed under runs/flow
+flow-final-record: flow-final-reports
+	@mkdir -p $(FLOW_RECORD)
+	@cp $(FLOW_REPORTS)/final_utilization.txt $(FLOW_REPORTS)/final_vt_mix.txt \
+		$(FLOW_REPORTS)/final_clock_tree.txt $(FLOW_REPORTS)/final.png $(FLOW_RECORD)/
+	@cp $(FLOW_REPORTS)/detail_route.txt $(FLOW_RECORD)/final_route.txt
+	@sed -n '1,/^Startpoint/p' $(FLOW_REPORTS)/final_timing.txt | grep -v '^Startpoint' > $(FLOW_RECORD)/final_timing.txt
+	@sed -n '/^The 300 worst endpoints/,$$p' $(FLOW_REPORTS)/final_timing.txt | head -n 42 >> $(FLOW_RECORD)/final_timing.txt
+	@convert $(FLOW_RECORD)/final.png -resize 640x $(FLOW_RECORD)/final_small.png
+	@echo "flow: final excerpts in $(FLOW_RECORD)"
+
+# Scan flush of the final netlist: chains traced in the database, then shifted in Verilator
 SCAN_BUILD := build/scan
+SCAN_DB ?= $(FLOW_FINAL)
 
 .PHONY: scan-flush scan-record
-scan-flush: $(FLOW_PLACED)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 scripts/scan_flush/flush.py --db $(FLOW_PLACED) \
+scan-flush: $(SCAN_DB)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 scripts/scan_flush/flush.py --db $(SCAN_DB) \
 		--stitch-report $(FLOW_REPORTS)/scan_chains.txt --out $(SCAN_BUILD) --threads 4
 
 # Short excerpts of the chain report and the flush, committed under runs/scan

@@ -7,4 +7,5 @@ Seguidilla-ATTN
 
    plan
    interface
+   integration
    design_review

@@ -4,12 +4,8 @@ flow_open {SS TT FF}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-if { [info exists ::env(REPORT_GLOBAL_ROUTE)] } {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] report_parasitics.tcl]
+set parasitics [report_parasitics {SS TT FF}]
 
 # Sinks: register clock pins, and the clock pins of the macros
 set sinks {}
@@ -49,7 +45,7 @@ proc stats { entries } {
 }
 
 set out [open $::env(REPORT_OUT) w]
-puts $out "database [file tail $::env(FLOW_IN)]; late arrival of each sink's active edge (ps)"
+puts $out "database [file tail $::env(FLOW_IN)], parasitics $parasitics; late arrival of each sink's active edge (ps)"
 puts $out [format "%-5s %-3s %-6s %6s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
 foreach key [lsort [dict keys $arrivals]] {
   lassign $key clock corner

@@ -6,11 +6,12 @@ if { [info exists ::env(REPORT_CLOCK_TREE)] } {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+source [file join [file dirname [info script]] report_parasitics.tcl]
+set parasitics [report_parasitics {SS FF}]
 
 set out $::env(REPORT_OUT)
 sta::redirect_file_begin $out
-puts "database [file tail $::env(FLOW_IN)]"
+puts "database [file tail $::env(FLOW_IN)], parasitics $parasitics"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -14,7 +14,7 @@ foreach row [$block getRows] {
 }
 
 set macro_area 0.0
-set counts [dict create cells 0 flops 0 buffers 0 taps 0]
+set counts [dict create cells 0 flops 0 buffers 0 taps 0 fill 0]
 set flop_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -26,6 +26,10 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if { [string match TAPCELL* $name] } {
     dict incr counts taps
+    continue
+  }
+  if { [$master getType] eq "CORE_SPACER" } {
+    dict incr counts fill
     continue
   }
   dict incr counts cells
@@ -53,7 +57,7 @@ puts $out "database                 [file tail $::env(FLOW_IN)]"
 puts $out "core                     [format %.1f $core_area] um2"
 puts $out "macros                   [format %.1f $macro_area] um2"
 puts $out "rows (placeable)         [format %.1f $row_area] um2, of which ring channels [format %.1f $channel_area] um2"
-puts $out "standard cells           [dict get $counts cells] cells, [format %.1f $cell_area] um2 (flops [dict get $counts flops], [format %.1f $flop_area] um2; buffers [dict get $counts buffers]); taps [dict get $counts taps]"
+puts $out "standard cells           [dict get $counts cells] cells, [format %.1f $cell_area] um2 (flops [dict get $counts flops], [format %.1f $flop_area] um2; buffers [dict get $counts buffers]); taps [dict get $counts taps], fill and decap [dict get $counts fill]"
 puts $out "utilization over rows    [format %.1f [expr { 100.0 * $cell_area / $row_area }]]%"
 puts $out "utilization (rows less channels) [format %.1f [expr { 100.0 * $cell_area / $placeable }]]%"
 

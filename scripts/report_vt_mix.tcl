@@ -11,7 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   if { ![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour] } {
-    continue
+    error "cell master $name has no threshold flavour in its name"
   }
   set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
   dict incr counts $flavour

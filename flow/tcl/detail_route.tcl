@@ -6,8 +6,6 @@ set ::clock_tree_built 1
 flow_open
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-
 if { ![grt::have_routes] } {
   error "the input database has no global routes"
 }
@@ -18,31 +16,36 @@ set_thread_count 8
 set_routing_layers -signal M2-M7 -clock M4-M7
 set violations_file [flow_report_file detail_route_violations.rpt]
 file delete -force $violations_file
-detailed_route -or_seed 17 -output_drc $violations_file -verbose 1
-
+tee -variable router_log [list detailed_route -or_seed 17 -output_drc $violations_file -verbose 1]
 set violations [detailed_route_num_drvs]
-if { ![design_is_routed] } {
-  error "detailed route left unrouted nets"
-}
 
-# The routed block is saved before any report, so that a report cannot lose a finished route.
+# The database is written before any check, so that a failed check keeps the routing for a look.
 flow_save
 
+# Violations, wire length and vias as the router counted them
 set summary [flow_report_file detail_route.txt]
 set out [open $summary w]
 puts $out "database [file tail $::env(FLOW_IN)]"
 puts $out "violations $violations"
+foreach line [split $router_log "\n"] {
+  if { [regexp {^Total (wire length|number of vias)} $line] } {
+    puts $out $line
+  }
+}
 close $out
 
 if { $violations > 0 } {
   error "detailed route left $violations violations; see $violations_file"
+}
+if { ![design_is_routed] } {
+  error "detailed route left unrouted nets"
 }
 
 # No antenna rules in the technology LEF; the check stands for the record.
 check_antennas -report_file [flow_report_file detail_route_antennas.rpt]
 
 # Timing on extracted parasitics
-# The database is written first: extraction drops the router's patches from the block.
+# Only after the database is written: extraction drops the router's patches from the block.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
 set spef [file join $::env(TMPDIR) seguidilla_attn_route_[pid].spef]
