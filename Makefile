@@ -15,7 +15,7 @@ FORCE:
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/seguidilla_attn/base
 FLOW_PNR := $(FLOW_BUILD)/pnr
 FLOW_LOGS := $(FLOW_PNR)/logs
@@ -109,6 +109,9 @@ place: $(FLOW_PNR)/3_2_placed.odb
 cts: $(FLOW_PNR)/4_1_cts.odb
 route: $(FLOW_PNR)/5_2_route.odb
 final: $(FLOW_BUILD)/final/seguidilla_attn.odb
+
+# Hand-off views of the final database: make views
+include flow/views.mk
 
 # Reports
 # flow_report NAME, SCRIPT, DATABASE, EXTRA_ENV: one report file of a database
@@ -206,7 +209,7 @@ scan-record: scan-flush
 # Early sign-off of the placed database: constraints, exceptions and taps
 .PHONY: flow-early flow-ci
 flow-early: $(FLOW_PLACED)
-	@signoff run signoff/seguidilla_attn.toml -j $(FLOW_THREADS) --early $(FLOW_PLACED) \
+	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(FLOW_THREADS) --early $(FLOW_PLACED) \
 		--out $(FLOW_BUILD)/signoff_early > $(FLOW_REPORTS)/early_signoff.txt 2>&1; \
 		status=$$?; cat $(FLOW_REPORTS)/early_signoff.txt; exit $$status
 
@@ -251,7 +254,7 @@ ci: model-test verify bench-w32 xcheck flow-ci
 # Full sign-off from a clean checkout: every level to GDS, the command, and the project's own checks
 .PHONY: signoff
 signoff: final scan-flush xcheck bench-w32
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full
 
 # The README's picture, a smaller copy of the committed layout picture
 readme-picture: runs/flow/placed.png

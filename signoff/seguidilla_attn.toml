@@ -3,12 +3,12 @@ design = "design.json"
 patience = 4
 
 [vars]
-final = "build/flow/final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/results/asap7/seguidilla_attn/base/1_synth.v"
-odb = "$final/seguidilla_attn.odb"
-gds = "$final/seguidilla_attn.gds"
+synth = "$flow/results/asap7/seguidilla_attn/base/1_synth.v"
+odb = "$flow/final/seguidilla_attn.odb"
+gds = "$flow/final/seguidilla_attn.gds"
 
 # Macros: kit views, own simulation models
 [[macro]]

@@ -24,6 +24,9 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: resets come straight from the pins, bypassing the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: both resets are held inactive while the chains shift. The bypass serves the
+# capture cycles, and the kit's scan flops check hold on D whatever their scan enable.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # Port groups
 set core_inputs [get_ports {rst_n fill_valid fill_data* req_ready res_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -1,9 +1,53 @@
-# Trial clock tree: SLVT buffers from the southwest clock pin, SRAM clock pins on the register tree
+# Clock tree: the tree builder's tree below a buffered trunk from the southwest clock pin,
+# its upper levels rebuilt with fewer and longer stages, then balanced at the slow corner
 source $::env(FLOW_TCL)/common.tcl
 flow_open
 
 set block [ord::get_db_block]
-set db [ord::get_db]
+
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# New buffer at a location in um, between two nets
+proc place_buffer { master name x y input output } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc new_clock_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc is_falling_flop { inst } {
+  return [regexp {^(SDFL|DFFL)} [[$inst getMaster] getName]]
+}
+
+proc is_flop { inst } {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater { inst } {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
 
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well before the flops
@@ -17,18 +61,20 @@ foreach inst [flow_macro_insts] {
 
 repair_clock_inverters
 
-# Leaf clusters of up to 30 sinks within 80 um: one tree level fewer than the default
-# clustering, 20 ps less insertion and 14 ps less skew on the trial tree.
+# Tree
+# The builder's leaf clusters (up to 30 sinks within 80 um) and its split into a free tree
+# and one tree behind each clock gate are kept. Its levels above the leaf buffers, and the
+# wire from the pin to its roots, are replaced below.
 set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $buffers \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80
 
 # Each macro joins the clock net that reaches most of the flops in its wrapper.
 foreach inst [flow_macro_insts] {
   set wrapper [file dirname [$inst getName]]
   set votes [dict create]
   foreach flop [$block getInsts] {
-    if { [string first $wrapper/ [$flop getName]] != 0 || ![regexp {^(SDF|DFF)} [[$flop getMaster] getName]] } {
+    if { [string first $wrapper/ [$flop getName]] != 0 || ![is_flop $flop] } {
       continue
     }
     set net [[$flop findITerm CLK] getNet]
@@ -46,8 +92,721 @@ foreach inst [flow_macro_insts] {
   puts "cts: [$inst getName] clk on $leaf"
 }
 
+# Trunk
+# The tree's roots sit at the centre of the logic. The trunk runs from the pin east along
+# the south strip at the pin's height, then north to the roots; the northward leg moves off
+# any macro it would cross, to the side nearer the roots.
+set clock_net [[$block findBTerm clk] getNet]
+set roots {}
+foreach iterm [$clock_net getITerms] {
+  lappend roots [$iterm getInst]
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $roots {
+  lassign [inst_center $inst] x y
+  set sum_x [expr { $sum_x + $x }]
+  set sum_y [expr { $sum_y + $y }]
+}
+set tap_x [expr { $sum_x / [llength $roots] }]
+set tap_y [expr { $sum_y / [llength $roots] }]
+
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [ord::dbu_to_microns [$pin_box xMax]]
+set pin_y [ord::dbu_to_microns [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
+set core [$block getCoreArea]
+set trunk_y [expr { max($pin_y, [ord::dbu_to_microns [$core yMin]] + 1.0) }]
+set halo [[odb::dbDoubleProperty_find $block flow_halo] getValue]
+set leg_x $tap_x
+foreach inst [flow_macro_insts] {
+  set box [$inst getBBox]
+  set x0 [expr { [ord::dbu_to_microns [$box xMin]] - $halo - 2.0 }]
+  set x1 [expr { [ord::dbu_to_microns [$box xMax]] + $halo + 2.0 }]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  if { $leg_x > $x0 && $leg_x < $x1 && $y0 < $tap_y && $y1 > $trunk_y } {
+    set leg_x [expr { $tap_x - $x0 < $x1 - $tap_x ? $x0 : $x1 }]
+  }
+}
+set east_length [expr { $leg_x - $pin_x }]
+set north_length [expr { $tap_y - $trunk_y }]
+set trunk_length [expr { $east_length + $north_length + abs($tap_x - $leg_x) }]
+
+# Repeaters
+# BUFx24 at SS has about 25 ps of its own delay; with the M5 estimate (19 ohm and 0.17 fF a
+# um) a stage costs least per um at about 100 um. The first repeater sits at the pin; the
+# last stage's wire ends at the roots.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set repeater_spacing 110.0
+set stages [expr { int(ceil($trunk_length / $repeater_spacing)) }]
+set step [expr { $trunk_length / $stages }]
+foreach inst $roots {
+  [$inst findITerm A] disconnect
+}
+set trunk_nets [list $clock_net]
+for { set stage 0 } { $stage < $stages } { incr stage } {
+  set distance [expr { $stage == 0 ? 1.0 : $stage * $step }]
+  if { $distance <= $east_length } {
+    set x [expr { $pin_x + $distance }]
+    set y $trunk_y
+  } else {
+    set x $leg_x
+    set y [expr { min($tap_y, $trunk_y + $distance - $east_length) }]
+  }
+  set net [new_clock_net clk_trunk_$stage]
+  place_buffer $trunk_buffer clk_trunk_buffer_$stage $x $y [lindex $trunk_nets end] $net
+  lappend trunk_nets $net
+}
+set tap_net [lindex $trunk_nets end]
+foreach inst $roots {
+  [$inst findITerm A] connect $tap_net
+}
+puts [format "cts: trunk %.0f um east and %.0f um north, %d repeaters, to %d roots at (%.1f, %.1f)" \
+  $east_length $north_length $stages [llength $roots] $tap_x $tap_y]
+
+# A root whose only load is the next root buffer is one stage too many: the next one takes
+# the tap.
+foreach inst $roots {
+  set output [[$inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+  if { [llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]] } {
+    continue
+  }
+  set next [lindex $loads 0]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $next connect $tap_net
+  lset roots [lsearch -exact $roots $inst] [$next getInst]
+  puts "cts: root [[$next getInst] getName] on the tap"
+}
+
+# Trunk wires: double width and spacing
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Upper levels
+# The builder's H-tree spends a buffer level on every halving of a region, and its last
+# level drives up to 15 leaf buffers across a wide region. Below each tree's root buffer the
+# levels between it and the leaf buffers are replaced: the leaf buffers are cut by repeated
+# halving into at most four parts, each driven by a BUFx24 at the part's centre, and the
+# parts alike, until a part holds at most 16 leaf buffers. A star of eight parts across the
+# die was 150 ps to its far end.
+set spine_buffer BUFx24_ASAP7_75t_SL
+set leaves_per_spine 16
+set spine_fanout 4
+
+proc drives_sink { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && ([is_flop [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]) } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf buffers (driving a sink) and the levels above them, below a net
+proc collect_levels { net } {
+  upvar 1 leaves leaves
+  upvar 1 levels levels
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [[$inst findITerm Y] getNet]
+    if { $output eq "NULL" } {
+      # The builder's dummy load
+      lappend levels $inst
+      continue
+    }
+    if { ![is_repeater $inst] } {
+      error "cts: [$inst getName] ([[$inst getMaster] getName]) inside the tree"
+    }
+    if { [drives_sink $output] } {
+      lappend leaves [list $inst {*}[inst_center $inst]]
+    } else {
+      lappend levels $inst
+      collect_levels $output
+    }
+  }
+}
+
+# Items {inst x y} cut into parts by repeated halving across the longer side
+proc split_items { items parts } {
+  if { $parts <= 1 } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -real -index [expr { $wide ? 1 : 2 }] $items]
+  set first [expr { $parts / 2 }]
+  set cut [expr { int(round(double([llength $sorted]) * $first / $parts)) }]
+  return [concat [split_items [lrange $sorted 0 [expr { $cut - 1 }]] $first] \
+    [split_items [lrange $sorted $cut end] [expr { $parts - $first }]]]
+}
+
+# A buffer that drives leaf buffers sits at their centre. One that drives further buffers
+# sits halfway between that centre and the point of its part's box nearest to the driver
+# above, so that no path doubles back.
+proc build_levels { net items from_x from_y } {
+  if { [llength $items] <= $::leaves_per_spine } {
+    foreach item $items {
+      [[lindex $item 0] findITerm A] connect $net
+    }
+    return
+  }
+  set parts [expr { min($::spine_fanout, int(ceil(double([llength $items]) / $::leaves_per_spine))) }]
+  foreach part [split_items $items $parts] {
+    set xs [lmap item $part { lindex $item 1 }]
+    set ys [lmap item $part { lindex $item 2 }]
+    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $part] }]
+    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $part] }]
+    if { [llength $part] > $::leaves_per_spine } {
+      set near_x [expr { max([tcl::mathfunc::min {*}$xs], min([tcl::mathfunc::max {*}$xs], $from_x)) }]
+      set near_y [expr { max([tcl::mathfunc::min {*}$ys], min([tcl::mathfunc::max {*}$ys], $from_y)) }]
+      set x [expr { ($x + $near_x) / 2.0 }]
+      set y [expr { ($y + $near_y) / 2.0 }]
+    }
+    set name clk_spine_[incr ::spine_count]
+    set output [new_clock_net ${name}_net]
+    place_buffer $::spine_buffer $name $x $y $net $output
+    build_levels $output $part $x $y
+  }
+}
+
+# Trees that feed clock gates
+proc has_gate { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return 1
+    }
+    if { [is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL" && [has_gate [[$inst findITerm Y] getNet]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spine_count 0
+set tree_roots {}
+foreach net [$block getNets] {
+  if { [string match clknet_0_* [$net getName]] } {
+    lappend tree_roots $net
+  }
+}
+foreach net $tree_roots {
+  # The top tree, which feeds the clock gates, keeps its levels.
+  if { [has_gate $net] } {
+    continue
+  }
+  set leaves {}
+  set levels {}
+  collect_levels $net
+  if { [llength $leaves] <= $leaves_per_spine } {
+    continue
+  }
+  foreach item $leaves {
+    [[lindex $item 0] findITerm A] disconnect
+  }
+  foreach inst $levels {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if { $output ne "NULL" && [llength [$output getITerms]] == 0 } {
+      odb::dbNet_destroy $output
+    }
+  }
+  set before $spine_count
+  build_levels $net $leaves {*}[inst_center [[net_driver $net] getInst]]
+  puts "cts: [$net getName]: [llength $leaves] leaf buffers, [llength $levels] level buffers replaced by [expr { $spine_count - $before }]"
+}
+
+global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Clock gates
+# The builder feeds the clock gates through a level of its top tree; each gate takes the
+# clock from that tree's root net instead, one stage earlier.
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set input [$inst findITerm CLK]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver [net_driver [$input getNet]]
+    if { $driver eq "" || ![is_repeater [$driver getInst]] || [lsearch -exact $roots [$driver getInst]] >= 0 } {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+  }
+}
+
+# Buffers of the top tree and the builder's delay buffers left without loads
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if { ![is_repeater $inst] || !([string match clkbuf_* [$inst getName]] || [string match *delaybuf* [$inst getName]]) } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set changed 1
+    }
+  }
+}
+estimate_parasitics -placement
+
+# Tree balance
+# The builder's own delay buffers, which balanced its levels, went with the clock gates'
+# move. Trees whose latest sink comes early get delay buffers at their input below.
+
+# Latency of a sink's active edge at the slow corner, in ps; the fall edge is half a period late
+set half_period [expr { [get_property [get_clocks clk] period] / 2.0 }]
+proc sink_latency { iterm } {
+  set inst [$iterm getInst]
+  set edge [expr { [is_falling_flop $inst] ? "fall" : "rise" }]
+  set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] end] $edge max]
+  if { $path eq "NULL" } {
+    error "cts: no clock arrival at [$inst getName]"
+  }
+  set latency [expr { [$path arrival] * 1e12 }]
+  return [expr { $edge eq "fall" ? $latency - $::half_period : $latency }]
+}
+
+# Sink pins (flop and macro clock pins) below a net, through buffers and clock gates
+proc tree_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [is_flop $inst] || [$master isBlock] } {
+      lappend sinks $iterm
+    } elseif { [regexp {^(BUF|ICG)} [$master getName]] } {
+      # The tree builder's dummy loads drive nothing.
+      set output [[$inst findITerm [expr { [string match ICG* [$master getName]] ? "GCLK" : "Y" }]] getNet]
+      if { $output ne "NULL" } {
+        lappend sinks {*}[tree_sinks $output]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_latency { sinks } {
+  # Arrivals are brought up to date by a slack query; the path lookup alone does not.
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach iterm $sinks {
+    set sum [expr { $sum + [sink_latency $iterm] }]
+  }
+  return [expr { $sum / [llength $sinks] }]
+}
+
+# Tree inputs: the clock gates, and each root on the tap whose tree has no clock gate
+set tree_inputs {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend tree_inputs [$inst findITerm CLK]
+  }
+}
+foreach inst $roots {
+  if { ![has_gate [[$inst findITerm Y] getNet]] } {
+    lappend tree_inputs [$inst findITerm A]
+  }
+}
+set tree_sink_lists [dict create]
+foreach input $tree_inputs {
+  set inst [$input getInst]
+  set output [expr { [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y" }]
+  dict set tree_sink_lists [$inst getName] [tree_sinks [[$inst findITerm $output] getNet]]
+}
+
+# Late leaves
+# A leaf whose latest sink comes more than the hoist margin after the mean of all sinks moves
+# up one level: its buffer takes the clock from the input net of its parent spine. With a
+# margin of 15 ps and two rounds, 184 leaves moved, the nets above them slowed, and the
+# latest sink went from 370 to 469 ps.
+set hoist_margin 30.0
+sta::worst_slack_cmd max
+set leaf_nets [dict create]
+dict for {name sinks} $tree_sink_lists {
+  foreach iterm $sinks {
+    dict lappend leaf_nets [[$iterm getNet] getName] $iterm
+  }
+}
+set latencies [dict create]
+set sum 0.0
+set count 0
+dict for {net sinks} $leaf_nets {
+  set values [lmap iterm $sinks { sink_latency $iterm }]
+  dict set latencies $net [tcl::mathfunc::max {*}$values]
+  set sum [expr { $sum + [tcl::mathop::+ {*}$values] }]
+  incr count [llength $values]
+}
+set mean [expr { $sum / $count }]
+set hoisted 0
+dict for {net latest} $latencies {
+  if { $latest < $mean + $hoist_margin } {
+    continue
+  }
+  set leaf [[net_driver [$block findNet $net]] getInst]
+  set parent [net_driver [[$leaf findITerm A] getNet]]
+  if { $parent eq "" || ![string match clk_spine_* [[$parent getInst] getName]] } {
+    continue
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect [[[$parent getInst] findITerm A] getNet]
+  incr hoisted
+}
+puts [format "cts: mean sink latency %.1f ps, %d late leaves moved up a level" $mean $hoisted]
+estimate_parasitics -placement
+
+# Rounds of delay buffers: each round measures every tree once, and a tree whose latest
+# sink comes before the latest sink of all gets as many buffers as fit into the difference,
+# at the step seen in the first round. The latest sink does not move.
+set delay_buffer BUFx2_ASAP7_75t_L
+set step 25.0
+set added [dict create]
+set first_means [dict create]
+for { set round 0 } { $round < 3 } { incr round } {
+  sta::worst_slack_cmd max
+  set highs [dict create]
+  dict for {name sinks} $tree_sink_lists {
+    set latencies [lmap iterm $sinks { sink_latency $iterm }]
+    dict set highs $name [tcl::mathfunc::max {*}$latencies]
+    if { $round == 0 } {
+      dict set first_means $name [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
+    }
+  }
+  if { $round == 0 } {
+    set target [tcl::mathfunc::max {*}[dict values $highs]]
+  }
+  set inserted 0
+  foreach input $tree_inputs {
+    set name [[$input getInst] getName]
+    set count [expr { int(floor(($target - [dict get $highs $name]) / $step)) }]
+    for { set i 0 } { $i < $count } { incr i } {
+      set index [expr { [dict exists $added $name] ? [dict get $added $name] : 0 }]
+      set load [sta::find_pin $name/[[$input getMTerm] getName]]
+      insert_buffer -buffer_cell $delay_buffer -net [[$input getNet] getName] -load_pins [list $load] \
+        -buffer_name [string map {/ _} $name]_delay_$index -net_name [string map {/ _} $name]_delayed_$index
+      dict set added $name [expr { $index + 1 }]
+      incr inserted
+    }
+  }
+  if { $inserted == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  # Step of one delay buffer, from the trees that got one in this round
+  if { $round == 0 } {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    dict for {name sinks} $tree_sink_lists {
+      if { [dict exists $added $name] } {
+        set high [tcl::mathfunc::max {*}[lmap iterm $sinks { sink_latency $iterm }]]
+        set sum [expr { $sum + ($high - [dict get $highs $name]) / [dict get $added $name] }]
+        incr count
+      }
+    }
+    set step [expr { $count ? max(10.0, $sum / $count) : $step }]
+  }
+}
+dict for {name sinks} $tree_sink_lists {
+  puts [format "cts: tree of %s: mean latency %.1f ps, %d delay buffers, now %.1f ps" $name \
+    [dict get $first_means $name] [expr { [dict exists $added $name] ? [dict get $added $name] : 0 }] \
+    [mean_latency $sinks]]
+}
+
+# Leaf trim
+# Within a tree the leaves nearest its root come early. A leaf whose earliest sink comes more
+# than the trim window before the latest sink of all, and whose latest sink has room for one
+# more buffer's delay, gets a buffer ahead of its sinks, beside its driver.
+set trim_buffer BUFx12f_ASAP7_75t_SL
+set trim_window 45.0
+set trim_step 25.0
+set leaf_nets [dict create]
+dict for {name sinks} $tree_sink_lists {
+  foreach iterm $sinks {
+    dict lappend leaf_nets [[$iterm getNet] getName] $iterm
+  }
+}
+for { set round 0 } { $round < 2 } { incr round } {
+  sta::worst_slack_cmd max
+  set leaf_spans [dict create]
+  set latest 0.0
+  dict for {net sinks} $leaf_nets {
+    set latencies [lmap iterm $sinks { sink_latency $iterm }]
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    dict set leaf_spans $net [list $low $high]
+    set latest [expr { max($latest, $high) }]
+  }
+  set trimmed 0
+  dict for {net span} $leaf_spans {
+    lassign $span low high
+    if { $low >= $latest - $trim_window || $high + $trim_step > $latest } {
+      continue
+    }
+    set driver [net_driver [$block findNet $net]]
+    lassign [inst_center [$driver getInst]] x y
+    set loads [lmap iterm [dict get $leaf_nets $net] { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell $trim_buffer -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name ${net}_trim -net_name ${net}_trimmed
+    # The tool appends a number to the new net's name: it is read back from a sink.
+    set sinks [dict get $leaf_nets $net]
+    dict unset leaf_nets $net
+    dict set leaf_nets [[[lindex $sinks 0] getNet] getName] $sinks
+    incr trimmed
+  }
+  puts [format "cts: leaf trim round %d: latest sink %.1f ps, %d leaves trimmed" $round $latest $trimmed]
+  if { $trimmed == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Scan chains in clock leaf order
+# A scan link between flops on different leaves needed a hold buffer in most cases: the
+# leaves' arrivals differ, and the derates apply below their common point. Each chain keeps
+# its flops, its ports and its edge order (falling-edge flops lead); within each part the
+# chain now visits the flops leaf by leaf, from scan_in, and the rising part ends at scan_out.
+
+# SI pins and repeaters reached from a net through repeaters
+proc scan_loads { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      lappend found [list si $iterm]
+    } elseif { [is_repeater $inst] } {
+      lappend found [list repeater $inst]
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# Clock port behind a clock net, through buffers and clock gates
+proc clock_port { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]] getNet]
+  }
+  return ""
+}
+
+proc point_distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+# Tour over {inst x y} points from a start point: the leaf nearest to the current point
+# next, and within it the nearest flop next
+proc leaf_order { points start } {
+  set groups [dict create]
+  foreach point $points {
+    dict lappend groups [[[[lindex $point 0] findITerm CLK] getNet] getName] $point
+  }
+  set order {}
+  set here $start
+  while { [dict size $groups] } {
+    set best ""
+    foreach leaf [dict keys $groups] {
+      foreach point [dict get $groups $leaf] {
+        set distance [point_distance $here [lrange $point 1 2]]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    set remaining [dict get $groups $best]
+    dict unset groups $best
+    while { [llength $remaining] } {
+      set index 0
+      set best_distance ""
+      for { set i 0 } { $i < [llength $remaining] } { incr i } {
+        set distance [point_distance $here [lrange [lindex $remaining $i] 1 2]]
+        if { $best_distance eq "" || $distance < $best_distance } {
+          set index $i
+          set best_distance $distance
+        }
+      }
+      set point [lindex $remaining $index]
+      set remaining [lreplace $remaining $index $index]
+      lappend order [lindex $point 0]
+      set here [lrange $point 1 2]
+    }
+  }
+  return $order
+}
+
+proc port_point { name } {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+proc leaf_changes { flops } {
+  set changes 0
+  for { set i 1 } { $i < [llength $flops] } { incr i } {
+    if { [[[lindex $flops $i] findITerm CLK] getNet] ne [[[lindex $flops [expr { $i - 1 }]] findITerm CLK] getNet] } {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+set scan_chain_count 8
+set scan_repeaters {}
+set chain_report [open [flow_report_file scan_chains_cts.txt] w]
+puts $chain_report [format "%-5s %-6s %6s %7s %6s %8s %12s %12s" chain domain length falling rising wire_um "leaf changes" "(stitched)"]
+for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
+  # Chain as stitched: from the scan_in port's buffers to scan_out
+  set head_net [[$block findBTerm scan_in\[$chain\]] getNet]
+  while { 1 } {
+    set loads [lsearch -all -inline -not [$head_net getITerms] [net_driver $head_net]]
+    if { [llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]] } {
+      break
+    }
+    set head_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set net $head_net
+  set flops {}
+  while { 1 } {
+    set loads [scan_loads $net]
+    set next [lsearch -all -inline -index 0 $loads si]
+    foreach item [lsearch -all -inline -index 0 $loads repeater] {
+      lappend scan_repeaters [[lindex $item 1] getName]
+    }
+    if { [llength $next] == 0 } {
+      break
+    }
+    if { [llength $next] > 1 } {
+      error "cts: scan chain $chain forks after [llength $flops] flops"
+    }
+    set flop [[lindex $next 0 1] getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+
+  # The scan_out port's repeater input that the last flop drives
+  set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+  set tail_load ""
+  while { 1 } {
+    set driver [net_driver $port_net]
+    if { $driver eq "" || ![is_repeater [$driver getInst]] } {
+      break
+    }
+    set tail_load [[$driver getInst] findITerm A]
+    set port_net [$tail_load getNet]
+    if { [llength [$port_net getITerms]] != 2 } {
+      break
+    }
+  }
+  if { $tail_load eq "" || [net_driver $net] eq "" } {
+    error "cts: scan chain $chain does not end at a repeater of scan_out\[$chain\]"
+  }
+
+  # New order
+  set falling_points {}
+  set rising_points {}
+  set seen_rising 0
+  foreach flop $flops {
+    set point [list $flop {*}[inst_center $flop]]
+    if { [is_falling_flop $flop] } {
+      if { $seen_rising } {
+        error "cts: scan chain $chain has a falling-edge flop behind a rising-edge one"
+      }
+      lappend falling_points $point
+    } else {
+      set seen_rising 1
+      lappend rising_points $point
+    }
+  }
+  set order [concat [leaf_order $falling_points [port_point scan_in\[$chain\]]] \
+    [lreverse [leaf_order $rising_points [port_point scan_out\[$chain\]]]]]
+
+  # Stitching
+  set previous $head_net
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $tail_load disconnect
+  $tail_load connect $previous
+
+  set wire 0.0
+  set here [port_point scan_in\[$chain\]]
+  foreach flop $order {
+    set point [inst_center $flop]
+    set wire [expr { $wire + [point_distance $here $point] }]
+    set here $point
+  }
+  set falling_count [llength $falling_points]
+  puts $chain_report [format "%-5d %-6s %6d %7d %6d %8.1f %12d %12d" $chain \
+    [clock_port [[[lindex $order 0] findITerm CLK] getNet]] [llength $order] $falling_count \
+    [expr { [llength $order] - $falling_count }] $wire [leaf_changes $order] [leaf_changes $flops]]
+}
+close $chain_report
+puts [exec cat [flow_report_file scan_chains_cts.txt]]
+
+# Repeaters of the old scan links that now drive nothing
+set removed_count 0
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach name [lsort -unique $scan_repeaters] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]]) } {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if { $output ne "NULL" } {
+      odb::dbNet_destroy $output
+    }
+    incr removed_count
+    set changed 1
+  }
+}
+puts "cts: $removed_count repeaters of old scan links removed"
 
 # Port budgets follow the built tree.
 set ::clock_tree_built 1

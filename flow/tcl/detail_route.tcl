@@ -27,11 +27,17 @@ set summary [flow_report_file detail_route.txt]
 set out [open $summary w]
 puts $out "database [file tail $::env(FLOW_IN)]"
 puts $out "violations $violations"
+# The router prints its totals after every iteration; the last ones stand.
+set totals {}
 foreach line [split $router_log "\n"] {
+  if { [regexp {^Total wire length = } $line] } {
+    set totals {}
+  }
   if { [regexp {^Total (wire length|number of vias)} $line] } {
-    puts $out $line
+    lappend totals $line
   }
 }
+puts $out [join $totals "\n"]
 close $out
 
 if { $violations > 0 } {

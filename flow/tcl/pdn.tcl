@@ -1,4 +1,4 @@
-# Power grid: M1/M2 rails, M5/M6 straps, sparse M7 stitches, M8/M9 mesh, macro grids on M4 pins
+# Power grid: M1/M2 rails, M5/M6/M7 straps, M8/M9 mesh, macro grids on M4 pins
 source $::env(FLOW_TCL)/common.tcl
 flow_open
 
@@ -12,10 +12,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap pitches
-# M5/M6 at 10.8 um keep the rail-to-mesh drop near 13 mV of the 21 mV allowed at about
-# 35 mW of logic, and leave most M5 to M7 tracks to signals. The mesh pitch is four of those.
+# The workload draws about 95 mW at TT, 136 mA from 0.7 V over a core of 55,600 um2, and the
+# limit is 21 mV. With M7 and the mesh at 43.2 um the first routed block dropped 43 mV, most of
+# it along M6 and M7 segments 43.2 um long (about 8 and 18 mV by hand). M7 now stands over every
+# M5 strap, so no M6 segment is longer than 10.8 um, and the mesh pitch is halved, so M7 is fed
+# every 21.6 um. M7 gives up about a tenth of its tracks; signals used 6% of it.
 set strap_pitch 10.8
-set mesh_pitch 43.2
+set mesh_pitch 21.6
 
 # Standard-cell grid; the M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -23,9 +26,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 2.7
-
-# M7 only under the mesh's vertical straps, where it joins M6 to M8
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mesh_pitch -offset 8.1
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 8.1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 8.1
 

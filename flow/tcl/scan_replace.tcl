@@ -5,6 +5,11 @@ flow_open
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Unloaded logic
+# Synthesis keeps the module boundaries, so tag bits that travel with the data and that no
+# later unit reads keep their registers and gates; they are removed before the scan swap.
+eliminate_dead_logic
+
 # Inputs asynchronous to both clocks
 set asynchronous_ports {rst_n presetn}
 
