@@ -60,10 +60,11 @@ define flow_stamp
 	fi
 endef
 
-# flow_stage NAME, SCRIPT, INPUT, OUTPUT: one OpenROAD session from one database to the next
+# flow_stage NAME, SCRIPT, INPUT, OUTPUT[, SCRIPTS]: one OpenROAD session from one database to
+# the next; SCRIPTS are further scripts that the session runs
 define flow_stage
-$(FLOW_STAMPS)/$(1).md5: $(2) $(3) $(FLOW_COMMON) FORCE
-	$$(call flow_stamp,$(1),$(2) $(3) $(FLOW_COMMON))
+$(FLOW_STAMPS)/$(1).md5: $(2) $(3) $(5) $(FLOW_COMMON) FORCE
+	$$(call flow_stamp,$(1),$(2) $(3) $(5) $(FLOW_COMMON))
 
 $(4): $(FLOW_STAMPS)/$(1).md5
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
@@ -99,15 +100,17 @@ $(eval $(call flow_stage,repair,flow/tcl/repair.tcl,$(FLOW_PNR)/3_1_stitched.odb
 $(eval $(call flow_stage,cts,flow/tcl/cts.tcl,$(FLOW_PNR)/3_2_placed.odb,$(FLOW_PNR)/4_1_cts.odb))
 $(eval $(call flow_stage,global_route,flow/tcl/global_route.tcl,$(FLOW_PNR)/4_1_cts.odb,$(FLOW_PNR)/5_1_grt.odb))
 $(eval $(call flow_stage,detail_route,flow/tcl/detail_route.tcl,$(FLOW_PNR)/5_1_grt.odb,$(FLOW_PNR)/5_2_route.odb))
-$(eval $(call flow_stage,finish,flow/tcl/finish.tcl,$(FLOW_PNR)/5_2_route.odb,$(FLOW_BUILD)/final/seguidilla_attn.odb))
+$(eval $(call flow_stage,eco,flow/tcl/eco.tcl,$(FLOW_PNR)/5_2_route.odb,$(FLOW_PNR)/5_3_eco.odb,flow/tcl/extract.tcl))
+$(eval $(call flow_stage,finish,flow/tcl/finish.tcl,$(FLOW_PNR)/5_3_eco.odb,$(FLOW_BUILD)/final/seguidilla_attn.odb))
 
-.PHONY: synth scan floorplan place cts route final
+.PHONY: synth scan floorplan place cts route eco final
 synth: $(FLOW_RESULTS)/1_synth.odb
 scan: $(FLOW_PNR)/2_1_scan.odb
 floorplan: $(FLOW_PNR)/2_6_pdn.odb
 place: $(FLOW_PNR)/3_2_placed.odb
 cts: $(FLOW_PNR)/4_1_cts.odb
 route: $(FLOW_PNR)/5_2_route.odb
+eco: $(FLOW_PNR)/5_3_eco.odb
 final: $(FLOW_BUILD)/final/seguidilla_attn.odb
 
 # Hand-off views of the final database: make views

@@ -48,8 +48,10 @@ stays open until every run that covers it has passed.
      - SRAM inputs are launched by falling-edge registers beside the macro
        pins.
      - Timing reports at SS and FF
-     - Hold met at FF after the trial clock tree on commit b9e722e
-       (+9.4 ps worst over the block), sign-off timing open
+     - Passed in run ``release_1`` (commit ec58b3f): sign-off timing on
+       extracted parasitics shows no hold miss at any macro input at SS, TT
+       or FF. The one functional hold miss of that run (-1.6 ps at FF) is a
+       scan link between two falling-edge flops.
    * - R4
      - The trunk from the southwest corner and the tree below it reach 280 to
        320 ps of insertion against a 300 ps target and a 350 ps limit.
@@ -57,8 +59,9 @@ stays open until every run that covers it has passed.
      - SLVT BUFx24 trunk with a non-default rule, one ICG level, every gated
        net given to CTS, trial clock tree on the first placed netlist.
      - Trial clock-tree report, timing reports at SS and FF
-     - Failing on commit 4d76f26: the trial tree reaches 394 ps
-       insertion and 83 ps skew at SS, against 350 and 80
+     - Failing in run ``release_1`` (commit ec58b3f): on extracted
+       parasitics the routed tree reaches 345.5 ps insertion at SS, within
+       350, but 83.7 ps skew at SS and 87.3 ps at FF, against 80
    * - R5
      - With rows back to back, row r+1 writes its first score while row r's
        exponent lanes still read the score buffer.
@@ -89,7 +92,9 @@ stays open until every run that covers it has passed.
      - Each ICG enable includes the unit's reset, and the minimum reset
        length of 8 cycles is stated with the clock running.
      - Bench run ``core_reset`` on RTL and netlist
-     - RTL passed on commit 13d4fe2, netlist open
+     - Passed on commit 13d4fe2 (RTL) and in run ``release_1`` (the
+       synthesized and the routed netlist, from three random starts and from
+       all ones, by sign-off's gate-level simulation)
    * - R9
      - With a registered reset tree, the port handshake outputs keep their
        values for several edges after ``rst_n`` falls, so a word can move

@@ -1,0 +1,109 @@
+# Timing ECO on the routed block: repair on extracted parasitics, reroute of the touched nets
+source $::env(FLOW_TCL)/common.tcl
+set ::clock_tree_built 1
+flow_open
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Extracted parasitics, from a session of their own, read once for each corner
+set spef [file join $::env(TMPDIR) seguidilla_attn_eco_[pid].spef]
+exec env EXTRACT_OUT=$spef openroad -exit -no_init -threads 8 $::env(FLOW_TCL)/extract.tcl \
+  >@ stdout 2>@ stderr
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+
+set summary [flow_report_file eco.txt]
+proc report_eco_timing { file_name title } {
+  set out [open $file_name a]
+  puts $out $title
+  foreach corner {SS FF} {
+    puts $out [format "%s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  close $out
+}
+file delete -force $summary
+report_eco_timing $summary "routed, extracted"
+
+if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+  set out [open $summary a]
+  puts $out "no violation: the routed database is kept as it is"
+  close $out
+  file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+  return
+}
+
+# Cells before the repair, with their masters and places
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Buffers are only added, never removed, so that every net whose pins change belongs to a new,
+# resized or moved cell. Nets that keep their wires keep their extracted parasitics here.
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -skip_buffer_removal
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement
+
+# Touched nets lose their wires and are routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] \
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set out [open $summary a]
+puts $out "cells new, resized or moved: $changed; nets rerouted: [dict size $touched]"
+close $out
+
+# Same seed and thread count as the detailed-route stage
+set_thread_count 8
+detailed_route -or_seed 17 -verbose 1
+set violations [detailed_route_num_drvs]
+flow_save
+
+set out [open $summary a]
+puts $out "router violations after the ECO: $violations"
+close $out
+if { $violations > 0 } {
+  error "the ECO route left $violations violations"
+}
+if { ![design_is_routed] } {
+  error "the ECO route left unrouted nets"
+}
+
+# Timing on parasitics extracted again, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+report_eco_timing $summary "after the ECO, extracted"
