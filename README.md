@@ -8,50 +8,60 @@ reference model in `model/`. It is hardened in ASAP7 at 1.125 GHz (889 ps at
 SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 72,900 cells
 at the shipped array width of 16 products per cycle.
 
-![Placed design, coloured by unit](runs/flow/placed_small.png)
+![Routed design of run release_1, cells coloured by unit](runs/flow/final_small.png)
 
 ## Targets and results
 
-Figures come from commit 4d76f26 (flow run `w16_tree_2`, see
-`runs/runs.csv`) and from `signoff run --only lock,design,bench,coverage,mutants`
-on the same RTL, except where the row names another run.
+Figures come from run `release_1` (commit ec58b3f, `make final` from an empty
+build folder, then `signoff run signoff/seguidilla_attn.toml` in full, see
+`runs/records/release_1.rst` and `runs/signoff/release_1.txt`), except where
+the row names another source. Timing is sign-off's, on extracted parasitics
+with 5% OCV; clock figures are the project's report on the same parasitics.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 889 ps, slack >= 0 | +32.5 ps placed, +9.0 ps after the trial clock tree (estimated parasitics); +1.8 ps after global route of the previous tree | `runs/flow/placed_timing.txt`, `runs/flow/cts_timing.txt`, run `final_grt` |
-| hold at FF | slack >= 0 | -0.6 ps after the trial tree (one `fill_data` input path, read in a fresh session); +9.9 ps after global route of the previous tree | `runs/flow/cts_timing.txt`, run `final_grt` |
-| clock insertion delay | <= 350 ps | 394 ps (SS, latest sink; mean 346 ps) | `runs/flow/cts_clock_tree.txt` |
-| clock skew | <= 80 ps | 83 ps at SS, 90 ps at FF | `runs/flow/cts_clock_tree.txt` |
-| SLVT share of cells | <= 32% | 18.7% | `runs/flow/cts_vt_mix.txt` |
+| core clock, setup at SS | 889 ps, slack >= 0 | -28.3 ps on 60 endpoints (K ring write enable into the fill unit's skid buffer) | sign-off `slack` |
+| hold at FF (and SS, TT) | slack >= 0 | -1.6 ps on one scan link at FF; +19.3 ps at SS | sign-off `slack` |
+| scan shift at 200 MHz | slack >= 0 | setup +1,243 ps; hold -58 ps from `rst_n` (the shift SDC now holds the resets) | sign-off `slack` |
+| clock insertion delay | <= 350 ps | 345.5 ps at SS (latest sink; mean 299.0 ps) | `runs/flow/release_1_clock_tree.txt` |
+| clock skew | <= 80 ps | 83.7 ps at SS, 84.8 at TT, 87.3 at FF | `runs/flow/release_1_clock_tree.txt` |
+| clock-pin slew at TT | <= 60 ps | 66.2 ps on one flop | sign-off `clocks` |
+| SLVT share of cells | <= 32% | 18.6% | `runs/flow/release_1_vt_mix.txt` |
 | starting utilization | 46% | 45.7% (outline 277.2 x 207.9 um, 4:3) | `runs/flow/floorplan.txt` |
-| global-route overflow | 0 | 0 | run `final_grt` |
+| global-route overflow | 0 | 0 | `runs/records/release_1.rst` |
+| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers outside the kit's stock rules, LVS clean (macros as black boxes) | sign-off `routing`, `drc`, `lvs` |
+| static IR drop | <= 3% per rail | 6.12% VDD, 6.04% VSS at 95.5 mW | sign-off `ir` |
 | interior query cube at width 32 | <= 14,500 cycles | 13,824 (27,648 at the shipped width 16) | bench `workload` |
 | handoff, last K word to P at the PV array | <= 17 cycles | 13 | bench, every run |
-| bit-exact against the model | all beats | 9 of 9 bench runs pass, also at width 32 | `make verify`, `make bench-w32` |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 2 survivors change only timing | `make verify` |
-| cells | about 50,000 (bar 100,000) | 72,880 synthesized, 78,447 after the tree | `doc/plan.rst`, `runs/flow/cts_vt_mix.txt` |
-| static IR drop | <= 3% per rail | not measured yet | |
-| detailed route | no violations | 0 violations after 8 iterations (85 min), database lost to a report error of the stage, since fixed | run `final_drt_2` |
-| DRC, LVS, sign-off timing | clean | not run yet | |
+| bit-exact against the model | all beats | 9 of 9 bench runs pass on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
+| coverage, mutants | 90% lines and branches | 99.9% lines, 99.2% branches; 93% of mutants killed, 2 survivors change only timing | sign-off `coverage`, `mutants` |
+| cells | about 50,000 (bar 100,000) | 72,870 synthesized, 79,031 placed and routed | sign-off `size`, `placement` |
+| equivalence | final = synthesized | passes | sign-off `equiv` |
 
 ## Status
 
-The design is not signed off. Closed: the specification, model, RTL at full
-size, bench (bit-exact at widths 16 and 32), coverage and mutants, constraints
-for both modes, the floorplan at 45.7% starting utilization, scan insertion
-with eight stitched chains and a passing flush test, placement with setup and
-hold met on estimated parasitics, and global routing without overflow. The
-early sign-off run on the placed database passes lock, placement taps, sdc,
-constrained and exceptions.
+The design is not signed off. Run `release_1` built the routed, filled GDS
+from a clean checkout and ran every sign-off check to a verdict
+(`SIGNOFF FAIL`). DRC, LVS, routing, antenna, grid, macros, placement,
+equivalence, gate-level simulation, crossings, structure, electrical,
+coverage and mutants pass. Open, each with a row in `signoff/pending`:
 
-Open: the clock tree misses both clock limits (394 ps insertion and 83 ps
-skew at SS, 90 ps at FF, against 350 and 80), and one input hold path reads
--0.6 ps at FF; the routed database, fill and GDS (the detailed route
-converged to no violations, but the stage lost its result to a report error,
-now fixed, and the rerun did not fit in the session); and the full `signoff run`, with IR drop, DRC, LVS, sign-off timing
-on extracted parasitics, gate-level simulation and equivalence. Each open item
-stands in `signoff/pending`. The records in `runs/records/` give the cause
-and the next step of each run.
+- setup at SS (-28.3 ps) and hold at FF (-1.6 ps), from the optimism of the
+  global-route estimate; the next run repairs with margins, and the ECO stage
+  (`make eco`, `flow/tcl/eco.tcl`) repairs on extracted parasitics;
+- static IR drop of 6.1% against 3%: the workload draws 95.5 mW, where the
+  grid was drawn for about 35 mW of logic, so M7 and the mesh were made denser;
+- clock skew of 84 to 87 ps against 80, and one clock pin at 66.2 ps of slew
+  at TT against 60; the rebuilt tree of `flow/tcl/cts.tcl` read 54 ps of skew
+  on estimated wires;
+- sign-off's `rtl` comparison, which pairs registers by name: synthesis turns
+  small register arrays into memories and recodes the walker's state
+  machines, so flip-flops carry RTL names with other contents;
+- `runs/signoff.csv`, recorded from the run the README reports.
+
+A second release run (`release_2`) with the denser grid, the rebuilt clock
+tree, dead logic removed before the scan swap and the repair margins is
+under way from commit f26fa48.
 
 ## Building and testing
 
@@ -68,7 +78,10 @@ placement with `signoff run --early` on the placed database.
 | `make verify` | adds coverage and mutants |
 | `make bench-w32` | the top-level bench with `ARRAY_WIDTH` = 32 |
 | `make xcheck` | four-state (Icarus) reset check of the synthesized netlist |
-| `make synth floorplan place cts` | the flow stages, each writing its own database |
+| `make synth floorplan place cts route eco final` | the flow stages, each writing its own database; `final` is the filled GDS |
+| `make flow-final-reports` | utilization, Vt mix, timing and clock tree of the final database |
+| `make views` | hand-off views: GDS, LEF abstract, SS and FF Liberty, netlist, SPEF, SDC |
+| `make signoff` | the full flow, the scan flush and `signoff run` in full |
 | `make scan-flush` | traces the scan chains and shifts a pattern through them |
 | `make flow-early` | `signoff run --early` on the placed database |
 
@@ -88,5 +101,5 @@ pytest.
 | `flow/` | ORFS synthesis settings, constraints by mode, the project's Tcl stages |
 | `scripts/` | reports, scan flush, width bench, four-state check |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table, run records, report excerpts, layout pictures |
