@@ -138,10 +138,11 @@ global_route -end_incremental -congestion_report_file $markers
 
 # Setup at SS and hold at FF
 # Global-route parasitics read optimistic: on run release_1 the worst setup path went from +4.2 ps
-# here to -28.3 ps on extracted parasitics, and the worst hold path from +9.2 ps to -1.6 ps at
-# FF. Repair therefore aims 35 ps and 20 ps above zero.
+# here to -28.3 ps on extracted parasitics, so setup repair aims 35 ps above zero. Hold keeps
+# 10 ps: a 20 ps margin asked for a buffer on some 9,000 scan links between flops of one clock
+# leaf, and the ECO stage repairs the few hold misses left on extracted parasitics.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 35 -hold_margin 20 -repair_tns 100
+repair_timing -setup -hold -setup_margin 35 -hold_margin 10 -repair_tns 100
 
 global_route -start_incremental
 detailed_placement
