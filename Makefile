@@ -76,7 +76,7 @@ $(4): $(FLOW_STAMPS)/$(1).md5
 endef
 
 # Synthesis (ORFS); the clock period for mapping is set in flow/config.mk.
-FLOW_SYNTH_INPUTS = $(FLOW_RTL_FILES) flow/config.mk flow/synth_keep_copies.tcl
+FLOW_SYNTH_INPUTS = $(FLOW_RTL_FILES) flow/config.mk flow/synth_registers.tcl flow/synth_keep_copies.tcl
 
 $(FLOW_STAMPS)/synth.md5: $(FLOW_SYNTH_INPUTS) FORCE
 	$(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS))

@@ -33,8 +33,9 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
-# Registers that the RTL writes as copies (the reset tree's stage per unit) are not merged.
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep_copies.tcl
+# Registers keep the RTL's form. Arrays become flip-flops before the memory passes, state
+# registers keep their encoding, and copies (the reset tree's stage per unit) are not merged.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_registers.tcl
 
 # Hierarchy
 # Every module is kept through mapping, so cells and registers carry their unit's name.

@@ -108,6 +108,8 @@ module walker (
   logic [2:0]  next_low;
   logic [2:0]  next_high;
   logic [4:0]  next_delta;
+  logic [4:1]  next_delta_upper;
+  logic [4:0]  step_delta;
   logic        advance_next;
 
   // Current query: descriptors
@@ -194,6 +196,10 @@ module walker (
     magnitude = (axis == 2'd0) ? 5'd1 : ((axis == 2'd1) ? 5'd3 : 5'd9);
     return up ? magnitude : 5'd0 - magnitude;
   endfunction
+
+  // Every index change is odd, so bit 0 of the next query's change is not stored
+  assign step_delta = index_delta(next_out_axis, next_out_up);
+  assign next_delta = {next_delta_upper, 1'b1};
 
   // Cube coordinate at offset 0, 1, 2 (-1, 0, +1)
   function automatic logic [7:0] offset_coordinate(input logic [7:0] position, input logic [1:0] offset);
@@ -311,7 +317,7 @@ module walker (
       next_first <= !next_valid;
       next_in_axis <= next_out_axis;
       next_in_up <= next_out_up;
-      next_delta <= index_delta(next_out_axis, next_out_up);
+      next_delta_upper <= step_delta[4:1];
       next_out_axis <= step_axis;
       next_out_up <= step_up;
       next_last <= !step_valid;
