@@ -1092,16 +1092,25 @@ Clock tree
 ----------
 
 ``clk`` enters at the southwest corner. A trunk of SLVT BUFx24 repeaters
-runs on M6 and M7 with a non-default rule, about 130 um east along the south
-strip and 95 um north to the centre of the logic. We estimate 80 ps for the
-trunk at SS and 200 to 240 ps for three buffer levels, one ICG and a leaf
-driver below it, so 280 to 320 ps in total. CTS builds the tree below the
-trunk with SLVT clock buffers and one ICG level, and every gated clock net
-is given to CTS so that gated branches are balanced. The SRAM clock pins are
-on the register tree. The targets are 300 ps of insertion delay and 60 ps of
-skew, against limits of 350 ps and 80 ps. A trial clock tree is built on the
-first placed netlist, before the floorplan is settled, and the figures are
-to be measured by it.
+with a non-default rule of double width and spacing runs about 110 um east
+along the south strip and then north to the centre of the logic, where the
+roots of the tree sit. The trunk's northward leg moves to the side of the query
+buffer. Below the trunk, CTS builds leaf clusters of up to 30 sinks within
+80 um with SLVT clock buffers and one tree behind each of the five clock
+gates. The builder's upper levels spend a buffer on every halving of a region,
+so they are replaced: the leaf buffers are cut into at most four parts per
+level, each driven by a BUFx24 at its centre, until a part holds at most 16
+leaf buffers. Each clock gate takes its clock one level higher, and early
+leaves get a buffer in front of their sinks, so that the trees arrive
+together at SS. The SRAM clock pins are on the leaf nets of their own input
+registers. The scan chains are then reordered by clock leaf, which leaves
+fewer links between flops of different leaves and so fewer hold buffers.
+
+The targets are 300 ps of insertion delay and 60 ps of skew, against limits
+of 350 ps and 80 ps. The stages estimate every clock wire at M5's resistance,
+which reads about 50 ps more insertion than extraction after routing. On the
+placement of run ``release_1`` this tree read 370 ps of insertion and 54 ps
+of skew at SS on that estimate (``runs/records/release_1.rst``).
 
 
 Power grid
@@ -1113,14 +1122,18 @@ applies at this level. The analysis adds 2.0 mW for each fakeram7_256x256,
 1.0 mW for the query buffer and 1.2 mW for the output buffer (18.2 mW in
 total) to the power of the workload run.
 
-M1 and M2 carry the follow-pin rails. M5 and M6 straps cover the
-standard-cell area only as densely as the budget needs, to keep M5 to M7 for
-signals. At an estimated 35 mW of logic, an M5 pitch of 10 to 12 um in the
-centre drops about 13 mV, while 20 um would drop about 23 mV. M7 straps are
-placed only where they stitch to M8, and an M8 and M9 mesh carries the
-current. The macros' M4 power pins are joined by a macro grid on M5 and M6.
-Signals are routed on M1 to M7 only. The logic power and the drop are to be
-measured from the workload's activity.
+M1 and M2 carry the follow-pin rails. M5, M6 and M7 straps stand every
+10.8 um, and an M8 and M9 mesh at 21.6 um carries the current to the M9
+straps, which are the block's supply pins. The macros' M4 power pins are
+joined by a macro grid on M5, M6 and M7. Signals are routed on M1 to M7 only.
+
+The grid was first drawn for an estimated 35 mW of logic, with M7 only under
+the mesh and the mesh at 43.2 um. The workload of run ``release_1`` drew
+95.5 mW, of which 50 mW is macro power (the fakeram Liberty's 3.2 mW per
+macro with the assumed figures added), and that grid dropped 6.1%. By hand,
+most of the drop lay on M6 and M7 segments 43.2 um long, so M7 now stands
+over every M5 strap and the mesh pitch is halved. M7 gives up about a tenth
+of its tracks, where signals used 6%.
 
 
 .. _budgets:
@@ -1229,3 +1242,13 @@ nearest the planned 50,000 cells, which is 16. Of the units, only the QK and
 PV arrays change size with the width. The other units counted 47,652 cells
 at width 16 and 48,211 at width 32, so even at width 16 the block is 72,880
 cells, 46% above the plan.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ab7d08b. Its last change came from sign-off's
+register-by-register comparison with the RTL: the walker stores bits 4 to 1
+of the next index change, since bit 0 is always 1. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit.
