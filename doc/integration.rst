@@ -65,9 +65,11 @@ coordinates beyond those of ``clk``.
 
 The east edge and the west edge above the south strip carry no pins.
 
-The clock tree is a trial tree built by ``flow/tcl/cts.tcl`` from the
-``clk`` pin, with an SLVT BUFx24 root and SLVT tree buffers. The SRAM clock
-pins are on the leaf nets of their own input registers. The table gives the
+``flow/tcl/cts.tcl`` builds a trunk of SLVT BUFx24 repeaters from the
+``clk`` pin east along the south strip and north to the centre of the logic,
+and below it SLVT leaf clusters of up to 30 sinks with rebuilt upper levels
+and one tree behind each clock gate, balanced at SS. The SRAM clock pins are
+on the leaf nets of their own input registers. The table gives the
 late arrival of every sink's active edge from ``runs/flow/cts_clock_tree.txt``
 (run ``w16_tree_2``, commit 4d76f26), on estimated parasitics.
 
@@ -233,15 +235,16 @@ The M8 and M9 straps start at an offset of 8.1 um.
    ======  ===================================================  ===========  ==========
    M1, M2  Follow-pin rails                                     0.018        0.54
    M5, M6  Straps                                               0.12, 0.288  10.8
-   M7      Under the vertical mesh straps, joining M6 to M8     0.544        43.2
-   M8, M9  Mesh, M9 as the supply pins                          1.6          43.2
+   M7      Straps over the M5 straps, joining M6 to M8          0.544        10.8
+   M8, M9  Mesh, M9 as the supply pins                          1.6          21.6
    ======  ===================================================  ===========  ==========
 
 The limit on static drop is 3% per rail, which is 21 mV of 0.7 V at the
-typical corner. The strap pitch of 10.8 um was chosen for an estimated 35 mW
-of logic, at which it keeps the drop from the rails to the mesh near 13 mV.
-The analysis adds the assumed macro powers below to the power of the
-workload run.
+typical corner. The analysis adds the assumed macro powers below to the
+power of the workload run, on top of the power that the fakeram Liberty
+gives each macro (about 3.2 mW). The first routed run drew 95.5 mW and
+dropped 6.1% on a sparser grid (M7 only under the mesh, mesh at 43.2 um), so
+M7 and the mesh were made denser (``runs/records/release_1.rst``).
 
 .. table:: Macro power assumed for IR drop
 
