@@ -181,8 +181,10 @@ foreach inst $roots {
 }
 
 # Trunk wires: double width and spacing
+# The 1 um from the pin to the first repeater keeps the default rule: a double-width M4 wire on
+# the pin left three minimum-shape markers that the router could not clear (run release_2).
 create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
-foreach net $trunk_nets {
+foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
