@@ -3,14 +3,14 @@ Integration
 ===========
 
 ``seguidilla_attn`` is a flat ASAP7 block with ten fakeram SRAM macros and
-78,447 standard cells after the trial clock tree of run ``w16_tree_2``
-(commit 4d76f26). The core clock ``clk`` runs at 1.125 GHz (889 ps at SS,
+79,031 standard cells after routing in run ``release_1`` (commit ec58b3f). The core clock ``clk`` runs at 1.125 GHz (889 ps at SS,
 0.63 V, 100 C), and the APB clock ``pclk`` at 100 MHz, asynchronous to
 ``clk``. This document gives what the chip needs to place and connect the
 block. The ports and their rules are specified in :doc:`interface`.
 
-The block is not signed off, and no routed database exists yet. The figures
-below come from the placed and clock-tree databases of the named runs. The
+The block is not signed off. The figures below come from the routed
+databases of runs ``release_1`` and ``release_2`` and from the floorplan
+report, as each table names. The
 floorplan report of run ``w16_place_scan`` (``runs/flow/floorplan.txt``,
 commit b9e722e) gives a die of 277.186 x 207.850 um, with the core 2 um
 inside each edge. The macros stand against the die edges.
@@ -70,25 +70,26 @@ The east edge and the west edge above the south strip carry no pins.
 and below it SLVT leaf clusters of up to 30 sinks with rebuilt upper levels
 and one tree behind each clock gate, balanced at SS. The SRAM clock pins are
 on the leaf nets of their own input registers. The table gives the
-late arrival of every sink's active edge from ``runs/flow/cts_clock_tree.txt``
-(run ``w16_tree_2``, commit 4d76f26), on estimated parasitics.
+late arrival of every sink's active edge on extracted parasitics, from
+``runs/flow/release_1_clock_tree.txt`` (run ``release_1``, commit ec58b3f),
+the run with the full sign-off.
 
-.. table:: Clock tree of run ``w16_tree_2`` (ps)
+.. table:: Clock tree of run ``release_1`` (ps)
 
    ==========================================  =====  =====  =====  =====
    Figure                                      Limit  SS     TT     FF
    ==========================================  =====  =====  =====  =====
-   ``clk`` insertion delay, latest sink        350    393.5  332.3  302.5
-   ``clk`` mean arrival over 12,727 sinks             346.2  280.9  248.2
-   ``clk`` skew                                80     82.5   86.5   90.3
-   ``pclk`` insertion delay, latest sink              71.3   55.9   47.9
-   ``pclk`` skew                                      2.5    2.6    2.7
+   ``clk`` insertion delay, latest sink        350    345.5  290.5  264.8
+   ``clk`` mean arrival over 12,727 sinks             299.0  242.4  214.5
+   ``clk`` skew                                80     83.7   84.8   87.3
+   ``pclk`` insertion delay, latest sink              69.8   55.0   47.4
+   ``pclk`` skew                                      3.0    3.1    3.3
    ==========================================  =====  =====  =====  =====
 
-The ``clk`` tree does not meet its limits yet, neither the insertion delay
-at SS nor the skew at any corner. The latest sinks are the falling-edge SRAM
-input registers of the K ring. The planned buffered trunk from the corner to
-the centre of the logic has not been built (``runs/records/w16_trial_tree.rst``).
+The ``clk`` tree meets the insertion limit but not the skew limit. The
+latest sinks are the falling-edge SRAM input registers of the rings. The
+rebuilt tree of run ``release_2`` reads 342.3 ps and 96.7 ps at SS
+(``runs/flow/release_2_clock_tree.txt``), so the skew is still open.
 
 The QK array, softmax, PV array, normalizer and walker run on gated clocks.
 Their integrated clock-gate cells sit behind the ``clock_gate`` wrapper, and
@@ -191,12 +192,12 @@ delay with the same driver and 10 fF.
 The delays are referenced to the mean arrival of the clock at the block's
 registers (``at_mean_arrival``), not to the clock pin, and the flow reads
 the SDC again after the tree is built. A budget therefore counts from the
-clock edge as it arrives inside the block, at a mean of 346.2 ps at SS in
-run ``w16_tree_2``. The top must balance the clock of its registers that
-launch into and capture from these ports to the block's mean insertion
-delay. Any difference between the two arrivals counts against the budget.
-The registers on the port paths lie between 22.9 ps before and 13.7 ps after
-the mean at SS (``runs/flow/cts_clock_tree.txt``).
+clock edge as it arrives inside the block, at a mean of 299.0 ps at SS in
+run ``release_1`` on extracted parasitics. The top must balance the clock of
+its registers that launch into and capture from these ports to the block's
+mean insertion delay. Any difference between the two arrivals counts against
+the budget. The registers on the port paths lie between 24.3 ps before and
+10.5 ps after the mean at SS (``runs/flow/release_1_clock_tree.txt``).
 
 .. table:: Timing exceptions
 
@@ -244,7 +245,10 @@ typical corner. The analysis adds the assumed macro powers below to the
 power of the workload run, on top of the power that the fakeram Liberty
 gives each macro (about 3.2 mW). The first routed run drew 95.5 mW and
 dropped 6.1% on a sparser grid (M7 only under the mesh, mesh at 43.2 um), so
-M7 and the mesh were made denser (``runs/records/release_1.rst``).
+M7 and the mesh were made denser (``runs/records/release_1.rst``). With the
+grid of the table, run ``release_2`` dropped 4.22% on VDD, worst in the K
+ring's macro channel, and less than 3% on VSS, so the block's own drop is not
+yet within its limit.
 
 .. table:: Macro power assumed for IR drop
 
@@ -266,9 +270,10 @@ in the README.
 Views
 =====
 
-``make views`` builds the views that the chip needs into ``build/views/``.
-None has been built yet, since the routed database of run ``final_drt_2``
-was lost and its rerun is pending.
+``make views`` builds the views that the chip needs into ``build/views/``
+from the final database. They were built from the database of run
+``release_1`` while the target was written, and are to be built again from
+the release that is handed over.
 
 .. table:: Views in ``build/views/``
 

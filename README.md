@@ -17,6 +17,7 @@ build folder, then `signoff run signoff/seguidilla_attn.toml` in full, see
 `runs/records/release_1.rst` and `runs/signoff/release_1.txt`), except where
 the row names another source. Timing is sign-off's, on extracted parasitics
 with 5% OCV; clock figures are the project's report on the same parasitics.
+The second release run follows below.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -38,30 +39,54 @@ with 5% OCV; clock figures are the project's report on the same parasitics.
 | cells | about 50,000 (bar 100,000) | 72,870 synthesized, 79,031 placed and routed | sign-off `size`, `placement` |
 | equivalence | final = synthesized | passes | sign-off `equiv` |
 
+### Second release run
+
+Run `release_2` (commit 60cc217: dead logic removed before the scan swap, the
+rebuilt clock tree, M7 at 10.8 um and the mesh at 21.6 um, a 35 ps setup
+margin at global route) reached a detailed route with three markers, all on
+the `clk` pin, where the trunk's double-width rule met the pin (fixed in
+5ffd255). Its filled database went through `signoff run --only
+power,ir,slack,clocks,electrical,routing` (`runs/records/release_2.rst`,
+`runs/signoff/release_2.txt`); DRC, LVS and the other checks were not run.
+
+| target | limit | release_1 | release_2 |
+|---|---|---|---|
+| setup at SS | slack >= 0 | -28.3 ps | met (all corners, both modes) |
+| hold at FF | slack >= 0 | -1.6 ps | -6.6 ps on two scan links |
+| static IR drop | <= 3% per rail | 6.12% VDD, 6.04% VSS | 4.22% VDD, VSS within 3% |
+| clock insertion delay at SS | <= 350 ps | 345.5 ps | 342.3 ps |
+| clock skew SS / TT / FF | <= 80 ps | 83.7 / 84.8 / 87.3 ps | 96.7 / 88.5 / 84.5 ps |
+| clock-pin slew at TT | <= 60 ps | 66.2 ps, 1 pin | 71.6 ps, 12 pins |
+| cells, buffers | | 79,031, 10,602 | 74,108, 5,972 |
+| SLVT share | <= 32% | 18.6% | 20.1% |
+| router markers | 0 | 0 | 3 (clk pin) |
+
 ## Status
 
 The design is not signed off. Run `release_1` built the routed, filled GDS
 from a clean checkout and ran every sign-off check to a verdict
 (`SIGNOFF FAIL`). DRC, LVS, routing, antenna, grid, macros, placement,
 equivalence, gate-level simulation, crossings, structure, electrical,
-coverage and mutants pass. Open, each with a row in `signoff/pending`:
+power, coverage and mutants pass. Open, each with a row in `signoff/pending`:
 
-- setup at SS (-28.3 ps) and hold at FF (-1.6 ps), from the optimism of the
-  global-route estimate; the next run repairs with margins, and the ECO stage
-  (`make eco`, `flow/tcl/eco.tcl`) repairs on extracted parasitics;
-- static IR drop of 6.1% against 3%: the workload draws 95.5 mW, where the
-  grid was drawn for about 35 mW of logic, so M7 and the mesh were made denser;
-- clock skew of 84 to 87 ps against 80, and one clock pin at 66.2 ps of slew
-  at TT against 60; the rebuilt tree of `flow/tcl/cts.tcl` read 54 ps of skew
-  on estimated wires;
-- sign-off's `rtl` comparison, which pairs registers by name: synthesis turns
-  small register arrays into memories and recodes the walker's state
-  machines, so flip-flops carry RTL names with other contents;
-- `runs/signoff.csv`, recorded from the run the README reports.
+- hold at FF on a few scan links (release_2: setup is met); the ECO stage
+  (`make eco`, `flow/tcl/eco.tcl`) repairs on extracted parasitics and
+  reroutes the touched nets, and took release_1's worst paths to +22.9 ps of
+  setup and +5.0 ps of hold before its reroute, which has not run yet;
+- static IR drop: 4.22% on VDD in release_2 against 3%, worst in the K ring's
+  macro channel, where the core grid stops at the macros' halos;
+- clock skew (84 to 97 ps against 80) and clock-pin slew at TT (up to 71.6 ps
+  against 60): the tree is balanced on the stages' estimate of the clock
+  wires, which differs from the routed wires by tens of ps;
+- sign-off's `rtl` comparison: synthesis reshaped register arrays and recoded
+  the walker's state machines, so register names pointed at other contents.
+  Commit ab7d08b keeps the RTL's registers (all proved on the synthesized
+  netlist), but no routed run has been made from it.
 
-A second release run (`release_2`) with the denser grid, the rebuilt clock
-tree, dead logic removed before the scan swap and the repair margins is
-under way from commit f26fa48.
+The RTL is frozen at commit ab7d08b (`doc/plan.rst`). Commits after
+60cc217 change synthesis (ab7d08b) and the clock trunk's rule at the pin
+(5ffd255), so `make final` at the head of the repository builds a design
+that has not been routed yet; the figures above come from the runs named.
 
 ## Building and testing
 
