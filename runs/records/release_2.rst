@@ -52,3 +52,16 @@ K ring's channel, the latest again the falling-edge SRAM input registers. The
 balance must therefore be taken on routed or at least globally routed clock
 wires: the next step is a skew repair after global route, with the estimate
 from the global routes, or in the ECO stage on extracted parasitics.
+
+Scan flush
+----------
+
+``scripts/scan_flush/flush.py`` traced the eight chains in release_2's final
+database and shifted a pattern through each in Verilator: 36 checks passed
+(``runs/scan/flush_release_2.txt``), so the chain reordering of the clock-tree
+stage kept every chain whole. The same script on release_1's final database
+failed, because the stitching report given to it was the one of a later
+stitch (chains of 1,802 flops, where release_1's have 1,814): it reported
+"traced chains match the stitching report: chains 0 to 6 differ" and seven
+flushes with the pattern never coming out. Release_1's own stitching report
+was overwritten, so its final netlist has no flush result.
