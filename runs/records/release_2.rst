@@ -65,3 +65,7 @@ stitch (chains of 1,802 flops, where release_1's have 1,814): it reported
 "traced chains match the stitching report: chains 0 to 6 differ" and seven
 flushes with the pattern never coming out. Release_1's own stitching report
 was overwritten, so its final netlist has no flush result.
+
+The global route had no overflow on any layer, before and after repair
+(``runs/flow/release_2_global_route_congestion.txt``, usage in 10 um bins
+against the capacity left after the reserved share; ``runs/flow/release_2_global_route_timing.txt``).
