@@ -61,7 +61,9 @@ stays open until every run that covers it has passed.
      - Trial clock-tree report, timing reports at SS and FF
      - Failing in run ``release_1`` (commit ec58b3f): on extracted
        parasitics the routed tree reaches 345.5 ps insertion at SS, within
-       350, but 83.7 ps skew at SS and 87.3 ps at FF, against 80
+       350, but 83.7 ps skew at SS and 87.3 ps at FF, against 80. The trunk
+       and rebuilt tree of run ``release_2`` (commit 60cc217) reach 342.3 ps
+       and 96.7 ps at SS, since they were balanced on estimated clock wires
    * - R5
      - With rows back to back, row r+1 writes its first score while row r's
        exponent lanes still read the score buffer.
