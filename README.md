@@ -51,7 +51,7 @@ power,ir,slack,clocks,electrical,routing` (`runs/records/release_2.rst`,
 
 | target | limit | release_1 | release_2 |
 |---|---|---|---|
-| setup at SS | slack >= 0 | -28.3 ps | met (all corners, both modes) |
+| setup at SS | slack >= 0 | -28.3 ps | +40.5 ps (worst over all corners and both modes) |
 | hold at FF | slack >= 0 | -1.6 ps | -6.6 ps on two scan links |
 | static IR drop | <= 3% per rail | 6.12% VDD, 6.04% VSS | 4.22% VDD, VSS within 3% |
 | clock insertion delay at SS | <= 350 ps | 345.5 ps | 342.3 ps |
