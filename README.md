@@ -64,8 +64,12 @@ power,ir,slack,clocks,electrical,routing` (`runs/records/release_2.rst`,
 ## Status
 
 The design is not signed off. Run `release_1` built the routed, filled GDS
-from a clean checkout and ran every sign-off check to a verdict
-(`SIGNOFF FAIL`). DRC, LVS, routing, antenna, grid, macros, placement,
+from a clean checkout and ran every sign-off check to a verdict. A second
+full run on the same build, with `--record`, wrote `runs/signoff.csv`
+(`runs/signoff/release_1_record.txt`): 24 checks pass, and slack, ir, clocks
+and rtl are open on their pending rows. It printed `SIGNOFF FAIL` only on the
+pending row for the record itself, which that run made obsolete and which is
+now removed. DRC, LVS, routing, antenna, grid, macros, placement,
 equivalence, gate-level simulation, crossings, structure, electrical,
 power, coverage and mutants pass. Open, each with a row in `signoff/pending`:
 
