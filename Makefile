@@ -138,9 +138,11 @@ $(eval $(call flow_report,cts_vt_mix,scripts/report_vt_mix.tcl,$(FLOW_CTS)))
 $(eval $(call flow_report,cts_timing,scripts/report_timing.tcl,$(FLOW_CTS),REPORT_CLOCK_TREE=1))
 $(eval $(call flow_report,cts_clock_tree,scripts/report_clock_tree.tcl,$(FLOW_CTS)))
 
-$(FLOW_REPORTS)/placed.png: $(FLOW_PLACED) scripts/layout_picture.tcl
+# The picture and its small copy (layout 640 pixels wide, legend at full size)
+$(FLOW_REPORTS)/placed.png $(FLOW_REPORTS)/placed_small.png &: $(FLOW_PLACED) scripts/layout_picture.tcl
 	@echo "flow report: placed.png"
-	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$(abspath $<) PICTURE_OUT=$(abspath $@) \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$(abspath $<) PICTURE_OUT=$(abspath $(FLOW_REPORTS)/placed.png) \
+		PICTURE_SMALL_OUT=$(abspath $(FLOW_REPORTS)/placed_small.png) \
 		openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_LOGS)/report_picture.log 2>&1 \
 		|| { tail -n 20 $(FLOW_LOGS)/report_picture.log; exit 1; }
 
@@ -156,9 +158,10 @@ $(eval $(call flow_report,final_vt_mix,scripts/report_vt_mix.tcl,$(FLOW_FINAL)))
 $(eval $(call flow_report,final_timing,scripts/report_timing.tcl,$(FLOW_FINAL),REPORT_CLOCK_TREE=1))
 $(eval $(call flow_report,final_clock_tree,scripts/report_clock_tree.tcl,$(FLOW_FINAL)))
 
-$(FLOW_REPORTS)/final.png: $(FLOW_FINAL) scripts/layout_picture.tcl
+$(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/final_small.png &: $(FLOW_FINAL) scripts/layout_picture.tcl
 	@echo "flow report: final.png"
-	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$(abspath $<) PICTURE_OUT=$(abspath $@) \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$(abspath $<) PICTURE_OUT=$(abspath $(FLOW_REPORTS)/final.png) \
+		PICTURE_SMALL_OUT=$(abspath $(FLOW_REPORTS)/final_small.png) \
 		openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_LOGS)/report_final_picture.log 2>&1 \
 		|| { tail -n 20 $(FLOW_LOGS)/report_final_picture.log; exit 1; }
 
@@ -192,22 +195,25 @@ flow-final-record: flow-final-reports
 	@cp $(FLOW_REPORTS)/detail_route.txt $(FLOW_RECORD)/final_route.txt
 	@sed -n '1,/^Startpoint/p' $(FLOW_REPORTS)/final_timing.txt | grep -v '^Startpoint' > $(FLOW_RECORD)/final_timing.txt
 	@sed -n '/^The 300 worst endpoints/,$$p' $(FLOW_REPORTS)/final_timing.txt | head -n 42 >> $(FLOW_RECORD)/final_timing.txt
-	@convert $(FLOW_RECORD)/final.png -resize 640x $(FLOW_RECORD)/final_small.png
+	@cp $(FLOW_REPORTS)/final_small.png $(FLOW_RECORD)/final_small.png
 	@echo "flow: final excerpts in $(FLOW_RECORD)"
 
-# Scan flush of the final netlist: chains traced in the database, then shifted in Verilator
+# Scan flush of the final netlist: chains traced in the database, then shifted in Verilator.
+# The chain lengths come from the chain report beside the database, which the finish stage
+# writes with it (final/scan_chains.txt); the flush fails when that report is missing.
 SCAN_BUILD := build/scan
 SCAN_DB ?= $(FLOW_FINAL)
+SCAN_STITCH_REPORT ?= $(dir $(SCAN_DB))scan_chains.txt
 
 .PHONY: scan-flush scan-record
 scan-flush: $(SCAN_DB)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 scripts/scan_flush/flush.py --db $(SCAN_DB) \
-		--stitch-report $(FLOW_REPORTS)/scan_chains.txt --out $(SCAN_BUILD) --threads 4
+		--stitch-report $(SCAN_STITCH_REPORT) --out $(SCAN_BUILD) --threads 4
 
 # Short excerpts of the chain report and the flush, committed under runs/scan
 scan-record: scan-flush
 	@mkdir -p runs/scan
-	@cp $(FLOW_REPORTS)/scan_chains.txt $(SCAN_BUILD)/flush.txt runs/scan/
+	@cp $(SCAN_STITCH_REPORT) $(SCAN_BUILD)/flush.txt runs/scan/
 
 # Early sign-off of the placed database: constraints, exceptions and taps
 .PHONY: flow-early flow-ci
@@ -252,13 +258,39 @@ bench-w%: FORCE
 xcheck:
 	scripts/xcheck/run.sh
 
-ci: model-test verify bench-w32 xcheck flow-ci
+ci: model-test verify bench-w32 xcheck flow-ci check-test
+
+# ------------------------------------------------------------------------------
+# Project checks: the specification's limits on the project's own reports
+# ------------------------------------------------------------------------------
+#
+#   make project-checks  clk insertion delay <= 350 ps and skew <= 80 ps at SS, TT and FF,
+#                        SLVT <= 32% of cells, starting utilization 46% +/- 0.5 point;
+#                        fails on a missed limit or a report it cannot read
+#   make check-test      the checks' own tests (tests/checks, inputs in tests/cases/checks)
+#
+# The floorplan report is written by the floorplan stage along with 2_2_floorplan.odb.
+# The result is also written to $(FLOW_REPORTS)/project_checks.txt.
+
+.PHONY: project-checks check-test
+project-checks: scripts/check_limits.py $(FLOW_REPORTS)/final_clock_tree.txt $(FLOW_REPORTS)/final_vt_mix.txt \
+		$(FLOW_PNR)/2_2_floorplan.odb
+	python3 scripts/check_limits.py --clock-tree $(FLOW_REPORTS)/final_clock_tree.txt \
+		--vt-mix $(FLOW_REPORTS)/final_vt_mix.txt --floorplan $(FLOW_REPORTS)/floorplan.txt \
+		--out $(FLOW_REPORTS)/project_checks.txt
+
+check-test:
+	python3 -m pytest tests/checks -q
+
+# ------------------------------------------------------------------------------
+# End of project checks
+# ------------------------------------------------------------------------------
 
 # Full sign-off from a clean checkout: every level to GDS, the command, and the project's own checks
 .PHONY: signoff
-signoff: final scan-flush xcheck bench-w32
+signoff: final scan-flush xcheck bench-w32 project-checks
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full
 
-# The README's picture, a smaller copy of the committed layout picture
-readme-picture: runs/flow/placed.png
-	convert $< -resize 640x runs/flow/placed_small.png
+# The README's picture, the small copy that the picture rule writes beside the layout picture
+readme-picture: $(FLOW_REPORTS)/placed.png
+	cp $(FLOW_REPORTS)/placed_small.png runs/flow/placed_small.png

@@ -10,6 +10,47 @@ set block [ord::get_db_block]
 regsub {\.odb(\.tmp)?$} $::env(FLOW_OUT) "" final
 file mkdir [file dirname $final]
 
+# Scan chain report
+# The clock tree stage reorders the chains stitched at placement and writes them in their final
+# order to scan_chains_cts.txt. The report is kept beside the final database as scan_chains.txt,
+# where the scan flush of that database reads the chain lengths; it has to list one line per
+# scan_in port, and its lengths have to add up to the database's scan flops.
+set chain_source [flow_report_file scan_chains_cts.txt]
+if { ![file exists $chain_source] } {
+  error "finish: no chain report $chain_source from the clock tree stage"
+}
+set stream [open $chain_source]
+set chain_text [read $stream]
+close $stream
+set chains {}
+set chain_flops 0
+foreach line [split $chain_text \n] {
+  if { [regexp {^(\d+)\s+\S+\s+(\d+)\s} $line -> chain length] } {
+    lappend chains $chain
+    incr chain_flops $length
+  }
+}
+set scan_inputs 0
+foreach bterm [$block getBTerms] {
+  if { [regexp {^scan_in\[\d+\]$} [$bterm getName]] } {
+    incr scan_inputs
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if { [regexp {^SDF[HL]x} [[$inst getMaster] getName]] } {
+    incr scan_flops
+  }
+}
+set expected_chains {}
+for { set chain 0 } { $chain < $scan_inputs } { incr chain } {
+  lappend expected_chains $chain
+}
+if { [lsort -integer $chains] ne $expected_chains || $chain_flops != $scan_flops } {
+  error "finish: $chain_source lists chains {$chains} with $chain_flops flops;\
+    the database has $scan_inputs scan inputs and $scan_flops scan flops"
+}
+
 # Fill
 # The platform's spacers and decaps in both flavours: a gap takes the threshold implant of
 # the cells beside it.
@@ -44,9 +85,14 @@ if { $cell_area != $row_area } {
 # Supplies of the fill cells
 global_connect
 
-# Database, DEF and netlist
+# Database, DEF, netlist and the scan chain report
 flow_save
 write_def $final.def
+set report [open [file dirname $final]/scan_chains.txt w]
+puts $report "# Scan chains of [file tail $final].odb in their final order, from the clock tree\
+  stage's [file tail $chain_source] ([llength $chains] chains, $scan_flops scan flops)"
+puts -nonewline $report $chain_text
+close $report
 
 # The netlist leaves out the cells that have no function (fill and taps).
 set physical_only {}

@@ -52,6 +52,27 @@ def run(command, log, env=None):
     return code, time.monotonic() - start
 
 
+# Lines of a stitching report other than chain lines: comments, column headers, summaries
+STITCH_REPORT_TEXT = re.compile(r"^\s*$|^#|^chain\s|^scan flops\s|^total scan wire\s")
+STITCH_REPORT_CHAIN = re.compile(r"^(\d+)\s+(\w+)\s+(\d+)(\s|$)")
+
+
+def read_stitch_report(path):
+    """Chain lines of the stitching report: ({chain: (domain, length)}, problems)."""
+    chains = {}
+    problems = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        match = STITCH_REPORT_CHAIN.match(line)
+        if match:
+            chain = int(match.group(1))
+            if chain in chains:
+                problems.append(f"chain {chain} listed twice (line {number})")
+            chains[chain] = (match.group(2), int(match.group(3)))
+        elif not STITCH_REPORT_TEXT.match(line):
+            problems.append(f"unparsed line {number}: {line.strip()}")
+    return chains, problems
+
+
 def read_chain_table(path):
     """Chain lines of a chain report: {chain: (domain, length)}."""
     chains = {}
@@ -65,7 +86,9 @@ def read_chain_table(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", required=True, help="stitched OpenROAD database")
-    parser.add_argument("--stitch-report", required=True, help="scan_chains.txt of the stitching stage")
+    parser.add_argument("--stitch-report", required=True,
+                        help="chain report of the database, in its final chain order "
+                             "(scan_chains.txt beside a final database)")
     parser.add_argument("--out", default="build/scan", help="output folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -87,8 +110,17 @@ def main():
         say(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
     say(f"scan flush of {Path(arguments.db).name}, seed {arguments.seed}")
-    for stale in ("seguidilla_attn_scan.v", "scan_chains.txt", "simulation.log"):
+    for stale in ("seguidilla_attn_scan.v", "scan_chains.txt", "simulation.log", "flush.txt"):
         (out / stale).unlink(missing_ok=True)
+
+    # The stitching report belongs to the database: without it the chains cannot be checked.
+    stitch_report = Path(arguments.stitch_report)
+    if not stitch_report.is_file():
+        record("stitching report", False, f"{stitch_report} does not exist")
+        say("0 passed, 1 failed")
+        (out / "flush.txt").write_text("\n".join(lines) + "\n")
+        return 1
+    say(f"stitching report: {stitch_report}")
 
     # Netlist and traced chains
     env = dict(os.environ, SCAN_DB=str(Path(arguments.db).resolve()), SCAN_OUT=str(out))
@@ -107,9 +139,12 @@ def main():
         traced = read_chain_table(traced_report)
 
     # Lengths as stitched
-    stitched = read_chain_table(arguments.stitch_report)
-    if sorted(stitched) != list(range(CHAINS)):
-        record("stitching report", False, f"{arguments.stitch_report} lists chains {sorted(stitched)}")
+    stitched, problems = read_stitch_report(stitch_report)
+    if problems:
+        record("stitching report", False, f"{stitch_report}: " + "; ".join(problems[:3])
+               + (f"; {len(problems) - 3} more" if len(problems) > 3 else ""))
+    elif sorted(stitched) != list(range(CHAINS)):
+        record("stitching report", False, f"{stitch_report} lists chains {sorted(stitched)}")
     else:
         differ = [chain for chain in range(CHAINS) if traced.get(chain) != stitched[chain]]
         record("traced chains match the stitching report", not differ,
