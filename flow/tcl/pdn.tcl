@@ -30,6 +30,54 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pi
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 8.1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 8.1
 
+# Ring channels
+# Between the two columns of each ring block runs a channel of standard cells (the ring's write
+# registers and their clock leaves), and its rows end at the macros' halos on both sides. With
+# the core pitch one M5 pair fell at the channel's edge, so each rail there was fed from one
+# end, 11 um away, and the K ring's channel dropped 29.5 mV in run release_2 (14 mV of it along
+# the rails). Each channel gets one more M5 and M7 pair on its centre line, so that no rail
+# point is more than half a pitch from a strap, as in the rest of the core, and the M6 straps
+# that cross the channel join the two.
+proc ring_channel_centres { } {
+  # Columns of ring macros, by their left edge; a channel is a gap between two columns that
+  # is narrower than a column.
+  set columns [dict create]
+  foreach inst [flow_macro_insts] {
+    if { [[$inst getMaster] getName] ne "fakeram7_256x256" } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict set columns [$box xMin] [$box xMax]
+  }
+  set lefts [lsort -integer [dict keys $columns]]
+  set centres {}
+  for { set i 1 } { $i < [llength $lefts] } { incr i } {
+    set west_right [dict get $columns [lindex $lefts [expr { $i - 1 }]]]
+    set east_left [lindex $lefts $i]
+    set gap [expr { $east_left - $west_right }]
+    set width [expr { $west_right - [lindex $lefts [expr { $i - 1 }]] }]
+    if { $gap > 0 && $gap < $width } {
+      lappend centres [ord::dbu_to_microns [expr { ($west_right + $east_left) / 2 }]]
+    }
+  }
+  if { [llength $centres] != 2 } {
+    error "pdn: expected two ring channels, found [llength $centres]"
+  }
+  return $centres
+}
+
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set channel_centres [ring_channel_centres]
+foreach centre $channel_centres {
+  foreach {layer width spacing} {M5 0.12 0.072 M7 0.544 0.128} {
+    # The VDD and VSS pair is centred on the channel's centre line.
+    set offset [expr { $centre - $core_left - $width - $spacing / 2.0 }]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $strap_pitch \
+      -offset [format %.3f $offset] -number_of_straps 1
+  }
+}
+puts "pdn: ring channel straps on M5 and M7 at x = $channel_centres um"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
