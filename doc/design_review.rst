@@ -174,11 +174,40 @@ which all nine bench runs pass: ``workload``, ``extents``,
 ``arith`` with the cases ``arith`` and ``underflow``. The same runs passed at
 width 32 on commit 3cf8e85. Coverage and mutants were run on commit 3cf8e85,
 at width 32, and pass. They cover 99.9% of lines and 99.2% of branches, and
-catch 28 of 30 mutants and 20 of 20 control mutants. The two surviving
-mutants change only timing, not any result seen at the ports. One changes
-the time for which the core holds busy after a delivered query cube
-(``delivery_hold``), and the other gives the walker's prefetch an empty
-fourth pass. The same checks pass at width 16 in the landing run of commit b3c6d82.
+catch 28 of 30 mutants and 20 of 20 control mutants. The same checks pass
+at width 16 in the landing run of commit b3c6d82.
+
+The two surviving mutants both change timing seen at a port. The first
+sets bit 1 of the decremented ``delivery_hold`` count to 0, so the count
+runs 16, 13, 12, 9, 8, 5, 4, 1, 0 and the core holds busy for 8 instead of
+16 clk cycles after a delivered query cube. At the end of a walk
+``STATUS.BUSY`` then falls 8 cycles after the last increment, against the
+interface's rule that it falls no earlier than 16. Bench run ``busy`` now
+holds the last beat of a walk, has it taken 12.5 to 13.5 clk periods before
+the pclk edge at which the first synchronizer flop samples the core's busy
+for a ``STATUS`` read, and requires ``BUSY = 1`` from that read. The second
+mutant makes the walker's prefetch scan a fourth pass over the 27 window
+offsets, in which no offset is taken, so each scan ends 27 cycles later.
+Requests, their order and every result stay the same. The end of the scan
+gates the hand-over of a query's first key cube to the sequencer. At the
+start of a walk the longer scan delays that hand-over past the completion
+of the first key cube's data, so the first row and every later beat come
+4 to 28 cycles later in the bench's walks (4 for 1x1x1, 28 for the
+workload), while the interval between query cubes, ``cube_cycles``, stays
+27,648. Neither :doc:`interface` nor :doc:`plan` gives the latency from
+START to the first row, so no check derived from them tells this mutant
+from the design, and it remains a survivor.
+
+On the working tree after commit 650779a, ``signoff run
+signoff/seguidilla_attn.toml --only lock,design,bench,coverage,mutants`` at
+width 16 passes: all nine bench runs pass, the runs cover 99.9% of lines and
+99.2% of branches, and they catch 29 of 30 mutants, the ``delivery_hold``
+mutant in run ``busy``, and 20 of 20 control mutants. The walker mutant
+survives. The nine runs also pass with the width set to 32 in a copy of the
+sources. With each mutant applied by hand to a copy of the RTL, the bench
+fails run ``busy`` at the new ``STATUS`` read on the ``delivery_hold``
+mutant, and passes all nine runs on the walker mutant.
+
 The floorplan, placement and trial clock-tree figures come from the flow
 run ``w16_place_scan`` (runs/runs.csv). No netlist simulation and no
 sign-off timing on extracted parasitics has been recorded yet, so every row

@@ -52,6 +52,9 @@ module seguidilla_attn_tb;
   // Bench drive offsets after the clock edges
   localparam real APB_DRIVE_NS = 1.0;
 
+  // pclk period (interface, Ports: 10 ns)
+  localparam real PCLK_PERIOD_NS = 10.0;
+
   // Port pattern codes
   localparam int REQ_READY_ALWAYS = 0;
   localparam int REQ_READY_LOW_PERIODS = 1;
@@ -158,9 +161,9 @@ module seguidilla_attn_tb;
     #(3.217);
     forever begin
       pclk = 1'b1;
-      #(5.0);
+      #(PCLK_PERIOD_NS / 2.0);
       pclk = 1'b0;
-      #(5.0);
+      #(PCLK_PERIOD_NS / 2.0);
     end
   end
 
@@ -327,6 +330,12 @@ module seguidilla_attn_tb;
   // Result consumer settings
   int res_ready_mode = RES_READY_ALWAYS;
   int res_hold_at = -1;
+
+  // A held beat is taken at the first clk edge at or after this time (0: no release)
+  realtime res_release_time = 0.0;
+
+  // Time of the clk edge of the last accepted result beat
+  realtime res_accept_time = 0.0;
 
   // NoC model state: answers in request order
   logic [31:0] answer_request [$];
@@ -518,6 +527,7 @@ module seguidilla_attn_tb;
 
     // Accepted result beats; the consumer is reset with the core
     if (res_fire && sampled_rst_n) begin
+      res_accept_time = $realtime;
       check_result(res_data);
       if (res_ready_mode == RES_READY_MID_ROW && res_index % RESULT_BEATS_PER_ROW == 4 &&
           (res_index / RESULT_BEATS_PER_ROW) % 3 != 2) begin
@@ -576,7 +586,8 @@ module seguidilla_attn_tb;
     end
 
     // Result acceptance pattern
-    if (res_hold_at >= 0 && res_index >= res_hold_at) begin
+    if (res_hold_at >= 0 && res_index >= res_hold_at &&
+        !(res_release_time > 0.0 && $realtime + period_ns >= res_release_time - 0.001)) begin
       next_res_ready = 1'b0;
     end else if (res_ready_mode == RES_READY_MID_ROW && res_gap > 0) begin
       res_gap--;
@@ -946,7 +957,8 @@ module seguidilla_attn_tb;
     STEP_APB_WAIT,          // wait for the APB accesses under way
     STEP_READ,              // read value, expect extra, pslverr flag
     STEP_WRITE,             // write extra to value, pslverr flag
-    STEP_CUBE_CYCLES        // cube_cycles from the last walk
+    STEP_CUBE_CYCLES,       // cube_cycles from the last walk
+    STEP_BUSY_AFTER_LAST    // hold the walk's last beat, then read STATUS 13 clk cycles after it is taken
   } step_kind_e;
 
   typedef struct {
@@ -1092,6 +1104,11 @@ module seguidilla_attn_tb;
     add(STEP_WAIT_CYCLES, "", 100);
     add(STEP_CASE, "x1y1z1");
     add_walk("x1y1z1 after an idle ABORT");
+
+    // BUSY is still 1 less than 16 clk cycles after the last increment of a walk
+    add(STEP_START, "x1y1z1 with BUSY read after its last beat", 1);
+    add(STEP_BUSY_AFTER_LAST, "x1y1z1 with BUSY read after its last beat");
+    add(STEP_FINISH, "x1y1z1 with BUSY read after its last beat");
   endfunction
 
   function automatic void plan_abort();
@@ -1473,6 +1490,76 @@ module seguidilla_attn_tb;
           fail($sformatf("case %s has no centre query cube (1,1,1)", case_name));
         end
         cube_cycles = int'(cube_last_beat_cycle[centre] - cube_last_beat_cycle[centre - 1]);
+      end
+
+      // BUSY after the last beat of a walk. interface.rst, Registers: DONE_COUNT
+      // counts the query cubes whose 128 beats have all been accepted, so the
+      // core's last increment of a walk comes no earlier than the clk edge E at
+      // which the consumer takes the walk's last beat; and BUSY falls no earlier
+      // than 16 clk cycles after that increment (plan.rst, Crossings: the core's
+      // busy stays 1 for 16 clk cycles after every increment). The core's busy is
+      // therefore 1 at every instant before E + 16 clk periods.
+      //
+      // On the pclk side BUSY is the OR of the unacknowledged start request and
+      // the core's synchronized busy (interface.rst, Registers); the start was
+      // acknowledged long before the last beat. The busy passes a two-flop
+      // synchronizer in pclk (plan.rst, Crossings), and the APB slave answers
+      // with zero wait states (interface.rst, Registers) from a read-data
+      // register that it loads at the pclk edge ending the setup phase
+      // (rtl/apb_regs.sv). A read that completes at pclk edge C therefore
+      // returns the core's busy as the first synchronizer flop took it at edge
+      // S = C - 3 pclk periods.
+      //
+      // The consumer holds the last beat and takes it at the first clk edge at or
+      // after S - 13.5 clk periods, so S lies 12.5 to 13.5 clk periods after E,
+      // at least 2.5 periods before the earliest fall that the specification
+      // allows: the read must return BUSY = 1. A core whose busy has fallen by
+      // E + 12.5 clk periods reads BUSY = 0 here.
+      STEP_BUSY_AFTER_LAST: begin
+        realtime sample_edge;
+        realtime offset;
+        res_hold_at = case_beats - 1;
+        while (!(res_index == case_beats - 1 && res_valid === 1'b1)) begin
+          @(posedge clk);
+        end
+        @(posedge pclk);
+        sample_edge = $realtime + 2.0 * PCLK_PERIOD_NS;
+        res_release_time = sample_edge - 13.5 * period_ns;
+        @(posedge pclk);
+        @(posedge pclk);
+        // The master starts the setup phase after the next pclk edge, S + 1 period,
+        // loads the read data at S + 2 periods and completes at C = S + 3 periods.
+        #(APB_DRIVE_NS);
+        apb_command_write = 1'b0;
+        apb_command_address = ADDR_STATUS;
+        apb_command_data = '0;
+        apb_command_expect_error = 1'b0;
+        apb_command_check_data = 1'b0;
+        apb_command_label = {step.text, ": STATUS after the last beat"};
+        apb_requested++;
+        wait (apb_completed == apb_requested);
+        if (apb_last_transfer_time < sample_edge + 3.0 * PCLK_PERIOD_NS - 0.001 ||
+            apb_last_transfer_time > sample_edge + 3.0 * PCLK_PERIOD_NS + 0.001) begin
+          fail($sformatf("%s: STATUS read completed at %0.3f ns, not 3 pclk periods after %0.3f ns", step.text,
+                         apb_last_transfer_time, sample_edge));
+        end
+        if (res_index != case_beats) begin
+          fail($sformatf("%s: the last beat was not taken before the STATUS read", step.text));
+        end
+        offset = (sample_edge - res_accept_time) / period_ns;
+        if (offset < 12.5 - 0.01 || offset > 13.5 + 0.01) begin
+          fail($sformatf("%s: last beat taken %0.2f clk periods before the sampling pclk edge, 12.5 to 13.5 intended",
+                         step.text, offset));
+        end
+        if (apb_result_data !== 32'h1) begin
+          fail($sformatf("%s: STATUS reads %08h with the core's busy sampled %0.2f clk cycles after the last beat; BUSY falls no earlier than 16 clk cycles after the last increment",
+                         step.text, apb_result_data, offset));
+        end else begin
+          note($sformatf("%s: STATUS reads BUSY = 1 with the core's busy sampled %0.2f clk cycles after the last beat",
+                         step.text, offset));
+        end
+        res_hold_at = -1;
+        res_release_time = 0.0;
       end
 
       default: begin
