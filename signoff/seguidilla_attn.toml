@@ -77,3 +77,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains stitched after global placement; functional mode holds scan_en and test_mode at 0"
+
+# Hand-off views: the committed abstract and timing models equal the ones that make views builds
+[[rebuilt]]
+committed = "views/seguidilla_attn.lef"
+built = "build/views/seguidilla_attn.lef"
+
+[[rebuilt]]
+committed = "views/seguidilla_attn_SS.lib"
+built = "build/views/seguidilla_attn_SS.lib"
+
+[[rebuilt]]
+committed = "views/seguidilla_attn_FF.lib"
+built = "build/views/seguidilla_attn_FF.lib"
