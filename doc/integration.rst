@@ -2,94 +2,145 @@
 Integration
 ===========
 
-``seguidilla_attn`` is a flat ASAP7 block with ten fakeram SRAM macros and
-79,031 standard cells after routing in run ``release_1`` (commit ec58b3f). The core clock ``clk`` runs at 1.125 GHz (889 ps at SS,
-0.63 V, 100 C), and the APB clock ``pclk`` at 100 MHz, asynchronous to
-``clk``. This document gives what the chip needs to place and connect the
-block. The ports and their rules are specified in :doc:`interface`.
+``seguidilla_attn`` is a flat ASAP7 block with ten fakeram SRAM macros. The
+core clock ``clk`` runs at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), and the
+APB clock ``pclk`` at 100 MHz, asynchronous to ``clk``
+(``signoff/seguidilla_attn.limits.toml``). This document gives what the chip
+needs to place, connect, clock, reset and power the block. The ports and the
+rules seen at them are specified in :doc:`interface`.
 
-The block is not signed off. The figures below come from the routed
-databases of runs ``release_1`` and ``release_2`` and from the floorplan
-report, as each table names. The
-floorplan report of run ``w16_place_scan`` (``runs/flow/floorplan.txt``,
-commit b9e722e) gives a die of 277.186 x 207.850 um, with the core 2 um
-inside each edge. The macros stand against the die edges.
+The measured figures of the release are not repeated here. ``make report
+RUN=NAME`` generates ``doc/report.rst`` from the outputs of the release run
+(the flow's final reports, the full sign-off and the width-32 bench), and
+every figure in it names that run and its commit. Where this document needs a
+measured figure, it names the section of ``doc/report.rst`` that holds it.
+Every other figure below names the script, constraint file or specification
+that sets it.
 
-.. table:: Macros (``runs/flow/macros.txt``, commit b9e722e)
 
-   =============  ================  =====  ===================================================
-   Macros         Master            Count  Extent (um)
-   =============  ================  =====  ===================================================
-   K ring         fakeram7_256x256  4      West edge, x 2.052 to 83.672, y 33.768 to 205.776
-   V ring         fakeram7_256x256  4      East edge, x 193.564 to 275.184, y 33.768 to 205.776
-   Query buffer   fakeram7_64x256   1      South edge, x 121.993 to 155.243, y 2.160 to 48.960
-   Output buffer  fakeram_256x128   1      North edge, x 130.258 to 146.978, y 121.776 to 205.776
-   =============  ================  =====  ===================================================
+Outline and macros
+==================
+
+The outline is a rectangle of about 4:3, with the core 2 um inside each
+edge. ``flow/tcl/floorplan.tcl`` sizes it from the cell area of the
+synthesized netlist, so the release's outline is the ``SIZE`` of its LEF
+abstract (see `Pins`_) and the die figure in ``doc/report.rst`` (Cells and
+areas). Signals are routed on M1 to M7, and M8 and M9 carry only ``VDD`` and
+``VSS`` (``signoff/seguidilla_attn.limits.toml``, ``[routing]``).
+
+.. table:: Macros (sizes from ``doc/plan.rst``, Floorplan; places from ``flow/tcl/macro_place.tcl``)
+
+   =============  ================  =====  ===============  ==================================================
+   Macros         Master            Count  Size (um)        Place
+   =============  ================  =====  ===============  ==================================================
+   K ring         fakeram7_256x256  4      33.25 x 84.0     2 x 2 block against the west edge, above the south
+                                                            strip
+   V ring         fakeram7_256x256  4      33.25 x 84.0     2 x 2 block against the east edge, above the south
+                                                            strip
+   Query buffer   fakeram7_64x256   1      33.25 x 46.8     South edge, centre
+   Output buffer  fakeram_256x128   1      16.72 x 84.0     North edge, centre
+   =============  ================  =====  ===============  ==================================================
+
+The kit has no layout for the fakeram macros, so the block's GDS holds them as
+empty cells, which the chip replaces with the memory views (see `Views`_).
+
+
+Pins
+====
+
+``flow/tcl/pin_place.tcl`` places the pins by the rules below. Pins on the
+west edge are on M4, the horizontal pin layer, and pins on the south and
+north edges on M5, the vertical pin layer, at least 0.096 um apart. The
+rules fix each port's edge, layer and range; the placer chooses each pin's
+place within its range, so the coordinates are those of the release's LEF
+abstract. The counts follow from the port widths in :doc:`interface`.
+
+.. list-table:: Pins (``flow/tcl/pin_place.tcl``)
+   :header-rows: 1
+   :widths: 30 8 12 50
+
+   * - Ports
+     - Pins
+     - Edge, layer
+     - Range
+   * - ``clk``
+     - 1
+     - West, M4
+     - Pin of 0.084 x 0.024 um, centred at x = 0.042 um on the last M4 track
+       at or below y = 4 um (twice the 2 um macro halo). Off the track the
+       detailed router found no access point on the pin (DRT-0255).
+   * - ``pclk``, ``presetn``, ``rst_n``, ``apb_*``, ``scan_en``,
+       ``scan_in``, ``scan_out``, ``test_mode``
+     - 102
+     - West, M4
+     - From the south-west corner up to 2 um (one halo) below the lowest
+       ring macro, that is, along the south strip.
+   * - ``fill_*``, ``req_*``
+     - 292
+     - South, M5
+     - The south edge, except the query buffer and 2 um on either side of
+       it.
+   * - ``res_*``
+     - 130
+     - North, M5
+     - Between the K and V ring blocks and their 2 um halos, except the
+       output buffer and 2 um on either side of it.
+
+The east edge, the west edge above the south strip, and the parts of the
+north and south edges named above carry no pins.
+
+Reading the pin positions
+-------------------------
+
+``make views`` writes the abstract to ``build/views/seguidilla_attn.lef`` from
+the final database, and the release's abstract is committed as
+``views/seguidilla_attn.lef``, which sign-off's ``rebuilt`` check compares
+with the one built (``signoff/seguidilla_attn.toml``). ``SIZE`` gives the
+outline, with the origin at the die's south-west corner. Each ``PIN`` gives
+its layer and its rectangles (``RECT x0 y0 x1 y1``, in um). This command
+prints one line for each pin shape, with the pin, the layer and the
+rectangle:
+
+.. code-block:: sh
+
+   awk '$1=="PIN"{pin=$2} $1=="OBS"{pin=""} $1=="LAYER"{layer=$2}
+        $1=="RECT" && pin!=""{print pin, layer, $2, $3, $4, $5}' views/seguidilla_attn.lef
+
+``clk`` and ``pclk`` are written with ``USE CLOCK``, ``VDD`` with ``USE
+POWER`` and ``VSS`` with ``USE GROUND``. The ``OBS`` section blocks every
+layer that the block uses, among them M1 to M9, cut back around each pin by
+the layer's spacing for the pin's size (``flow/tcl/views.tcl``), so the chip
+reaches the block only at its pins.
 
 
 Clocking
 ========
 
-``clk`` enters at the southwest corner, at the spine tap that this block
-shares with the neighbouring engine, and the block's insertion delay is
-balanced with that neighbour. ``pclk`` drives only the APB registers and the
-pclk side of the crossings, which sit in the south strip near the same
-corner. The pin stage places the pins by the rules below. Its report of every
-pin's position (``pins.txt``) is not committed, so we give the rules and no
-coordinates beyond those of ``clk``.
+``clk`` enters at the south-west corner, where the spine tap that the block
+shares with the neighbouring engine is, and the chip balances the
+neighbouring engine's clock with this block's insertion delay. The release's
+``clk`` insertion delay and skew at SS, TT and FF are in ``doc/report.rst``
+(Clock tree). They are measured on extracted parasitics from the ``clk`` pin
+to the active edge of every sink: the falling edge at the falling-edge SRAM
+input registers, the rising edge at every other register and at the macro
+clock pins. The limits are 350 ps of insertion delay and 80 ps of skew
+(``doc/plan.rst``, Budgets).
 
-.. list-table:: Pins (``flow/tcl/pin_place.tcl``)
-   :header-rows: 1
-   :widths: 32 10 58
+The chip's registers that launch into and capture from the block's ports are
+balanced to the block's mean clock arrival at its registers, not to its
+insertion delay, since the port budgets count from that mean (see `Port
+timing`_). The release's mean arrival at each corner is in ``doc/report.rst``
+(Clock tree, reference of the port budgets), and the timing models give it in
+their comment (see `Views`_).
 
-   * - Ports
-     - Edge, layer
-     - Placement
-   * - ``clk``
-     - West, M4
-     - Pin of 0.084 x 0.024 um centred at x = 0.042 um on the last M4 track
-       at or below y = 4 um. Off the track the detailed router found no
-       access point on the pin (DRT-0255).
-   * - ``pclk``, ``presetn``, ``rst_n``, ``apb_*``, ``scan_*``,
-       ``test_mode``
-     - West, M4
-     - Between the corner and 2 um (one halo) below the K ring, whose lowest
-       macro starts at y = 33.768 um.
-   * - ``fill_*``, ``req_*``
-     - South, M5
-     - The south edge outside the query buffer and its halo.
-   * - ``res_*``
-     - North, M5
-     - Between the K and V rings and their halos, outside the output buffer
-       and its halo.
-
-The east edge and the west edge above the south strip carry no pins.
-
-``flow/tcl/cts.tcl`` builds a trunk of SLVT BUFx24 repeaters from the
-``clk`` pin east along the south strip and north to the centre of the logic,
-and below it SLVT leaf clusters of up to 30 sinks with rebuilt upper levels
-and one tree behind each clock gate, balanced at SS. The SRAM clock pins are
-on the leaf nets of their own input registers. The table gives the
-late arrival of every sink's active edge on extracted parasitics, from
-``runs/flow/release_1_clock_tree.txt`` (run ``release_1``, commit ec58b3f),
-the run with the full sign-off.
-
-.. table:: Clock tree of run ``release_1`` (ps)
-
-   ==========================================  =====  =====  =====  =====
-   Figure                                      Limit  SS     TT     FF
-   ==========================================  =====  =====  =====  =====
-   ``clk`` insertion delay, latest sink        350    345.5  290.5  264.8
-   ``clk`` mean arrival over 12,727 sinks             299.0  242.4  214.5
-   ``clk`` skew                                80     83.7   84.8   87.3
-   ``pclk`` insertion delay, latest sink              69.8   55.0   47.4
-   ``pclk`` skew                                      3.0    3.1    3.3
-   ==========================================  =====  =====  =====  =====
-
-The ``clk`` tree meets the insertion limit but not the skew limit. The
-latest sinks are the falling-edge SRAM input registers of the rings. The
-rebuilt tree of run ``release_2`` reads 342.3 ps and 96.7 ps at SS
-(``runs/flow/release_2_clock_tree.txt``), so the skew is still open.
+``flow/tcl/cts.tcl`` builds a trunk of SLVT BUFx24 repeaters with double
+width and spacing from the ``clk`` pin east along the south strip and north
+to the centre of the logic. Below it, leaf clusters of up to 30 sinks within
+80 um are driven by SLVT clock buffers, with one tree behind each clock gate,
+and the tree is balanced at SS. Each macro takes its clock from the branch
+that clocks its input registers. ``pclk`` drives only the APB registers and
+the pclk side of the crossings, which sit in the south strip near the same
+corner; its figures are in the same section of ``doc/report.rst``.
 
 The QK array, softmax, PV array, normalizer and walker run on gated clocks.
 Their integrated clock-gate cells sit behind the ``clock_gate`` wrapper, and
@@ -107,9 +158,10 @@ Resets
 active low. Each passes a two-flop synchronizer in its own clock, which
 asserts and releases synchronously. We do not assert asynchronously, since
 that would change the port outputs at an arbitrary phase of the neighbour's
-clock. Each clock must run while its reset is applied.
+clock. Each clock must run while its reset is applied. The full rules are in
+:ref:`resets`.
 
-.. table:: Reset rules
+.. table:: Reset rules (:ref:`resets`)
 
    ======================================  ==============================================
    Rule                                    Requirement
@@ -117,21 +169,70 @@ clock. Each clock must run while its reset is applied.
    ``rst_n`` low                           At least 8 ``clk`` cycles
    ``presetn`` low                         At least 8 ``pclk`` cycles
    ``rst_n`` high between two core resets  At least 8 ``pclk`` cycles
-   Power-up                                ``rst_n`` stays low until ``presetn`` has been
-                                           low for at least two rising edges of a running
-                                           ``pclk``. After both domains have taken their
-                                           reset, the release order is free.
+   ``scan_en``, ``test_mode``              0 in functional mode, also during and after
+                                           a reset
    ======================================  ==============================================
 
-Counting from the first rising edge of ``clk`` that samples ``rst_n`` low,
-the streaming ports have closed by edge 4, and counting in the same way from
-the release, they open no earlier than edge 4. A core reset alone abandons
-the walk. It withdraws a request or result beat that waits at its port and
-forgets the outstanding requests. The APB side keeps answering, and
-``EXTENT`` keeps its value. An APB reset alone returns the APB registers to
-their reset values and holds ``apb_pready`` at 0, while a running walk
-continues and the streaming ports are not affected. The full rules are in
-:ref:`resets`.
+Power-up order
+--------------
+
+#. From power-up, ``rst_n`` low, and ``scan_en`` and ``test_mode`` at 0.
+#. ``clk`` and ``pclk`` running, since each synchronizer takes its reset
+   from its own clock.
+#. ``presetn`` low for at least 8 ``pclk`` cycles. ``rst_n`` stays low until
+   ``presetn`` has been low for at least two rising edges of the running
+   ``pclk``, and for at least 8 ``clk`` cycles. The core reads the APB
+   side's handshake registers as soon as it leaves reset; without this order
+   it can sample their power-up state and start a walk that nobody
+   requested.
+#. Once both domains have taken their reset, the two releases may come in
+   either order. A START written after the APB domain has left reset and
+   before the core has is held, and the walk starts once the core has left
+   reset.
+
+First access after each reset
+-----------------------------
+
+Edges are counted as in :ref:`resets`: edge 1 is the first rising edge of
+``clk`` at which ``rst_n`` is sampled low, or high for the release.
+
+.. list-table:: First access after a reset
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Streaming ports (``req_*``, ``fill_*``, ``res_*``)
+     - APB
+   * - ``rst_n`` alone
+     - Closed at edge 4 after the fall at the latest: ``req_valid``,
+       ``fill_ready`` and ``res_valid`` are 0 after it. No transfer
+       completes before edge 4 after the rise. The first request follows
+       the first START. Outstanding requests are forgotten, and a request
+       or result beat that was waiting at its port is withdrawn.
+     - Every access is answered with ``apb_pready = 1``, and ``EXTENT``
+       keeps its value. From at most five ``pclk`` cycles after the fall
+       until at most eight after the rise, ``STATUS`` and ``DONE_COUNT``
+       read 0, and a START written then, including the first access after
+       the reset, is held (``BUSY`` reads 1) and starts the walk once the
+       core has left reset. A START written before the reset never starts a
+       walk after it.
+   * - ``presetn`` alone
+     - Not affected; a running walk continues to its end with the extents
+       it sampled at its start.
+     - ``apb_pready`` is 0 during the reset and for at most four ``pclk``
+       cycles after the rise. The access in progress waits and completes
+       against the reset values. The first access reads ``EXTENT`` =
+       0x010101, and ``STATUS`` and ``DONE_COUNT`` as the core shows them.
+       A START or ABORT whose access completed before the fall takes
+       effect.
+   * - Both, as at power-up
+     - As for ``rst_n`` alone.
+     - As for ``presetn`` alone. Every register holds its reset value, and
+       ``BUSY`` and ``DONE_COUNT`` read 0 until a START; a START written
+       while the core is still in reset is held.
+
+Flushing the neighbours with a core reset
+-----------------------------------------
 
 Fill words carry no tag. A core reset with requests outstanding must
 therefore also flush this engine's channel of the NoC stop, so that no answer
@@ -140,7 +241,8 @@ to a request made before the reset arrives after it. A request whose
 must be flushed by ``rst_n`` too, since a core reset can cut a query cube
 within its 128 beats, and the consumer restarts at beat 0 of the next walk.
 Where the NoC stop cannot be flushed with the engine, software stops the
-walk with ABORT and waits for ``BUSY = 0`` before it resets the core.
+walk with ABORT and waits for ``BUSY = 0`` before it resets the core. An APB
+reset alone needs no flush, since the streaming ports are not affected.
 
 
 Abort
@@ -153,13 +255,13 @@ fill word of every accepted request is still accepted and dropped, also for
 a request taken after the ABORT. Every query cube whose last key cube had
 begun is completed and delivered with all its 128 beats, and the partial
 results of the others are discarded. The result stream therefore ends at a
-query-cube boundary.
+query-cube boundary, and neither neighbour needs a flush.
 
 ``STATUS.ABORTING`` reads 1 from the accepted ABORT until ``BUSY`` falls.
 ``BUSY`` falls when the outstanding fills, the issued rows and the delivered
 query cubes are all done, so the NoC stop must answer every accepted request
 and the consumer must take the last beat. ``DONE_COUNT`` then holds the
-number of delivered query cubes.
+number of delivered query cubes, and a START after that works normally.
 
 
 Port timing
@@ -167,13 +269,12 @@ Port timing
 
 Every port input and output is registered beside its pin, and no output
 depends combinationally on an input. All ports are timed at the rising edge
-of their clock. The functional SDC
-(``flow/constraints/seguidilla_attn.func.sdc``) sets the budgets below as
-input delay on the inputs and output delay on the outputs, with 25 ps setup
-and 8 ps hold uncertainty. The budgets are the specification's
-(``signoff/seguidilla_attn.limits.toml``).
+of their clock. The budgets are the specification's
+(``signoff/seguidilla_attn.limits.toml``, ``[[timing.port]]``), and the SDC of
+each mode sets them as input delay on the inputs and output delay on the
+outputs, with 25 ps setup and 8 ps hold uncertainty on every clock.
 
-.. table:: Port budgets in functional mode
+.. table:: Port budgets in functional mode (``flow/constraints/seguidilla_attn.func.sdc``)
 
    ==========================================================================  =====  =============  =================  =========
    Ports                                                                       Clock  Max, min (ps)  Driver             Load (fF)
@@ -185,19 +286,33 @@ and 8 ps hold uncertainty. The budgets are the specification's
    ``presetn``, ``scan_in[7]``, ``scan_out[7]``                                pclk   400, 0         BUFx4_ASAP7_75t_L  10
    ==========================================================================  =====  =============  =================  =========
 
-In scan shift (``flow/constraints/seguidilla_attn.shift.sdc``) both clocks
-have a period of 5,000 ps, and every port has 1,000 ps of input or output
-delay with the same driver and 10 fF.
+In functional mode ``clk`` has a period of 889 ps and ``pclk`` of 10,000 ps,
+and ``scan_en`` and ``test_mode`` are held at 0 by case analysis.
+
+.. table:: Port budgets in scan shift (``flow/constraints/seguidilla_attn.shift.sdc``)
+
+   ==============================================================================  =====  =============  =================  =========
+   Ports                                                                           Clock  Max, min (ps)  Driver             Load (fF)
+   ==============================================================================  =====  =============  =================  =========
+   ``rst_n``, ``fill_*``, ``req_*``, ``res_*``, ``scan_en``, ``test_mode``,        clk    1000, 0        BUFx4_ASAP7_75t_L  10
+   ``scan_in[6:0]``, ``scan_out[6:0]``
+   ``presetn``, ``apb_*``, ``scan_in[7]``, ``scan_out[7]``                         pclk   1000, 0        BUFx4_ASAP7_75t_L  10
+   ==============================================================================  =====  =============  =================  =========
+
+In scan shift both clocks have a period of 5,000 ps (200 MHz), ``scan_en``
+and ``test_mode`` are held at 1, and ``rst_n`` and ``presetn`` are held
+inactive at 1 while the chains shift.
 
 The delays are referenced to the mean arrival of the clock at the block's
-registers (``at_mean_arrival``), not to the clock pin, and the flow reads
-the SDC again after the tree is built. A budget therefore counts from the
-clock edge as it arrives inside the block, at a mean of 299.0 ps at SS in
-run ``release_1`` on extracted parasitics. The top must balance the clock of
-its registers that launch into and capture from these ports to the block's
-mean insertion delay. Any difference between the two arrivals counts against
-the budget. The registers on the port paths lie between 24.3 ps before and
-10.5 ps after the mean at SS (``runs/flow/release_1_clock_tree.txt``).
+registers (``at_mean_arrival`` in both SDC files), not to the clock pin, and
+the flow reads the SDC again after the tree is built. A budget therefore
+counts from the clock edge as it arrives inside the block. The top must
+balance the clock of its registers that launch into and capture from these
+ports to that mean, and any difference between the two arrivals counts
+against the budget. The release's mean arrival at SS, TT and FF, and how far
+the block's port registers lie from it (sign-off's ``port_skew`` items, at
+most 5% of the period), are in ``doc/report.rst`` (Clock tree, reference of
+the port budgets).
 
 .. table:: Timing exceptions
 
@@ -223,11 +338,13 @@ the budget. The registers on the port paths lie between 24.3 ps before and
 Power
 =====
 
-The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
-straps. ``flow/tcl/pdn.tcl`` builds the grid below, and the macro grids join
-the macros' M4 supply pins with M5 and M6 straps at 10.8 um and M7 straps at
-21.6 um. Signals are routed on M1 to M7 only, and M8 and M9 carry power only.
-The M8 and M9 straps start at an offset of 8.1 um.
+The supply nets are ``VDD`` and ``VSS``, at 0.7 V at the typical corner. The
+block's supply pins are its M9 straps (``flow/tcl/pdn.tcl``), which run
+north to south across the core; in the LEF abstract the M8 straps, which run
+east to west, are pins of ``VDD`` and ``VSS`` as well (``flow/tcl/views.tcl``).
+The chip's grid connects to the M9 straps. ``flow/tcl/pdn.tcl`` builds the
+grid below, and the macro grids join the macros' M4 supply pins with M5 and
+M6 straps at 10.8 um and M7 straps at 21.6 um.
 
 .. table:: Standard-cell grid (``flow/tcl/pdn.tcl``)
 
@@ -237,20 +354,40 @@ The M8 and M9 straps start at an offset of 8.1 um.
    M1, M2  Follow-pin rails                                     0.018        0.54
    M5, M6  Straps                                               0.12, 0.288  10.8
    M7      Straps over the M5 straps, joining M6 to M8          0.544        10.8
+   M5, M7  One more pair on the centre line of each ring        0.12, 0.544  one each
+           channel
    M8, M9  Mesh, M9 as the supply pins                          1.6          21.6
    ======  ===================================================  ===========  ==========
 
-The limit on static drop is 3% per rail, which is 21 mV of 0.7 V at the
-typical corner. The analysis adds the assumed macro powers below to the
-power of the workload run, on top of the power that the fakeram Liberty
-gives each macro (about 3.2 mW). The first routed run drew 95.5 mW and
-dropped 6.1% on a sparser grid (M7 only under the mesh, mesh at 43.2 um), so
-M7 and the mesh were made denser (``runs/records/release_1.rst``). With the
-grid of the table, run ``release_2`` dropped 4.22% on VDD, worst in the K
-ring's macro channel, and less than 3% on VSS, so the block's own drop is not
-yet within its limit.
+The M5 to M7 straps are laid with an offset of 2.7 um and the M8 and M9
+straps with an offset of 8.1 um (``-offset`` in ``flow/tcl/pdn.tcl``).
 
-.. table:: Macro power assumed for IR drop
+IR drop
+-------
+
+The limit on static drop is 3% per rail, which is 21 mV of 0.7 V at the
+typical corner (``signoff/seguidilla_attn.limits.toml``, ``ir_drop_pct``).
+Sign-off measures the block's drop with ideal supplies at its M9 pin shapes
+(its note on the ``ir`` check, repeated in ``doc/report.rst``).
+In a hierarchy the drops of the levels add, so the block's drop and the chip
+grid's own drop to the block's M9 pins share the 3%. The release's drop on
+each rail, the share of the 3% that it uses and the rest that it leaves to
+the chip grid are in ``doc/report.rst`` (Static IR drop); the chip grid keeps
+its own drop to the block's pins within that rest.
+
+Macro power
+-----------
+
+Power and IR drop assume the specification's power for each macro
+(``doc/plan.rst``, Power grid). The kit's Liberty models give every one of
+these macros the same power, about 3.2 mW with its clock running at
+1.125 GHz, so the locked limits add the specification's figure less 3.2 mW
+to each macro's Liberty power (``signoff/seguidilla_attn.limits.toml``,
+``[power.macro_mw]``). ``doc/report.rst`` (Power) lists the power that
+sign-off gave each macro in the release run and flags any that is not
+within 5% of the figure below.
+
+.. table:: Macro power assumed for power and IR drop (``doc/plan.rst``, Power grid)
 
    ================  =====================  ==========
    Master            Use                    Power (mW)
@@ -260,42 +397,79 @@ yet within its limit.
    fakeram_256x128   Output buffer          1.2
    ================  =====================  ==========
 
-In a hierarchy the drops of the levels add, so the limit is shared between
-them. The chip grid's own drop to the block's M9 pins must be budgeted on
-top of the block's measured drop. The block's drop has not been measured
-yet, since it needs the final database. It will be recorded in ``runs/`` and
-in the README.
+The chip's memory views must not draw more than these figures, or the
+block's drop grows beyond what ``doc/report.rst`` gives.
+
+
+What the timing rests on
+========================
+
+The block's timing and power come from these models and settings, which the
+chip's own analysis of the block inherits:
+
+* Standard cells: the kit's NLDM Liberty of the LVT and SLVT cells at SS,
+  TT and FF (``flow/tcl/common.tcl``). Setup and hold are checked at all
+  three corners, with the 889 ps period set for SS (0.63 V, 100 C), 25 ps of
+  setup and 8 ps of hold uncertainty, and 5% early and late derates on cell
+  and net delays (both SDC files).
+* Macros: the kit's fakeram Liberty models have one view, a typical one,
+  which ``flow/tcl/common.tcl`` loads at every corner. The SDC covers them
+  with twice the margin of the other cells: 10% derates on their cell
+  delays (0.90 early, 1.10 late) and their setup and hold requirements
+  raised by 10%. Sign-off's slack check notes that paths through the macros
+  are estimates for this reason. The ring read path, from the macro's
+  clock-to-output of 218 ps (240 ps derated, ``doc/plan.rst``, Budgets)
+  through the bank multiplexer into the ring read register, and the macros'
+  setup and hold checks on the paths from their falling-edge input
+  registers rest on these models
+  until the memories have a view at each corner. The chip's memory views
+  must be checked against them.
+* Parasitics: the kit's extraction rules hold one model, so the SS and FF
+  parasitics of the views are the same (``flow/tcl/views.tcl``).
+* Power: activity from a bench run without cell delays, so glitch power is
+  left out, and the macro power assumed above (sign-off's notes on its
+  power check, ``doc/report.rst``, Power).
+
+The release's worst setup and hold slack at each corner and mode are in
+``doc/report.rst`` (Timing slack).
 
 
 Views
 =====
 
 ``make views`` builds the views that the chip needs into ``build/views/``
-from the final database. They were built from the database of run
-``release_1`` while the target was written, and are to be built again from
-the release that is handed over.
+from the final database (``flow/views.mk``). ``make views-check`` reads them
+as the chip's integration does (``scripts/check_views.py``), and ``make
+views-record RUN=NAME`` records each view's size and SHA-256 in
+``runs/views/NAME.txt``. The abstract and the two timing models of the
+release are committed under ``views/`` (``views/README.rst``), and sign-off's
+``rebuilt`` check compares them with the ones built.
 
-.. table:: Views in ``build/views/``
+.. table:: Views in ``build/views/`` (``flow/views.mk``)
 
-   ============================  =====================================================
-   File                          Contents
-   ============================  =====================================================
-   ``seguidilla_attn.gds``       Layout of the block. The kit has no layout for the
-                                 fakeram macros, so they appear as empty cells, which
-                                 the chip must replace with the memory views.
-   ``seguidilla_attn.lef``       Abstract of the block.
-   ``seguidilla_attn_SS.lib``    Timing model of the slow corner (SS).
-   ``seguidilla_attn_FF.lib``    Timing model of the fast corner (FF).
-   ``seguidilla_attn.v``         Final netlist.
-   ``seguidilla_attn.spef``      Extracted parasitics of the routed block.
-   ``seguidilla_attn.sdc``       Functional constraints, written after the routed
-                                 clock tree.
-   ============================  =====================================================
+   ============================================  =====================================================
+   File                                          Contents
+   ============================================  =====================================================
+   ``seguidilla_attn.gds``                       Layout of the block, as the finish stage wrote it.
+                                                 The fakeram macros are empty cells, which the chip
+                                                 must replace with the memory views.
+   ``seguidilla_attn.lef``                       Abstract of the block: pins, the M8 and M9 straps as
+                                                 supply pins, obstructions.
+   ``seguidilla_attn.v``                         Final netlist.
+   ``seguidilla_attn_SS.spef``,                  Extracted parasitics of the routed block, one file
+   ``seguidilla_attn_FF.spef``                   for each corner.
+   ``seguidilla_attn_SS.lib``,                   Timing models of the slow and the fast corner.
+   ``seguidilla_attn_FF.lib``
+   ``seguidilla_attn_func.sdc``,                 Constraints of the functional and the scan-shift
+   ``seguidilla_attn_shift.sdc``                 mode, written by the timer after it has read the
+                                                 mode's SDC on the routed block at SS and FF.
+   ============================================  =====================================================
 
-The timing models are written one corner per session, from a copy of the
-SDC without ``set_driving_cell``, since the model would otherwise count the
-clock port's driving cell into every arc. With several corners in one
-session, the fast model would take the slow corner's delays.
-
-The block's timing rests on the kit's SRAM models, which have a typical view
-only. The SDC covers them with 10% derates on their delays and checks.
+The timing models are written one corner per session, each on its corner's
+parasitics, from a copy of the functional SDC without ``set_driving_cell``,
+since the model would otherwise count the clock port's driving cell into
+every arc. With several corners in one session, the fast model would take
+the slow corner's delays. The arcs count from the clock pin, and each
+model's comment gives each clock's mean arrival at the registers, from which
+the port budgets count. The supply ports are ``pg_pin`` groups at the
+corner's voltage.

@@ -1,0 +1,9 @@
+{
+  "top": "seguidilla_attn",
+  "bench": {
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=abort"
+    ]
+  }
+}
