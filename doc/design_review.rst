@@ -177,36 +177,54 @@ at width 32, and pass. They cover 99.9% of lines and 99.2% of branches, and
 catch 28 of 30 mutants and 20 of 20 control mutants. The same checks pass
 at width 16 in the landing run of commit b3c6d82.
 
-The two surviving mutants both change timing seen at a port. The first
-sets bit 1 of the decremented ``delivery_hold`` count to 0, so the count
-runs 16, 13, 12, 9, 8, 5, 4, 1, 0 and the core holds busy for 8 instead of
-16 clk cycles after a delivered query cube. At the end of a walk
+The two mutants that survived the earlier runs both change timing seen at a
+port. The first sets bit 1 of the decremented ``delivery_hold`` count to 0,
+so the count runs 16, 13, 12, 9, 8, 5, 4, 1, 0 and the core holds busy for 8
+instead of 16 clk cycles after a delivered query cube. At the end of a walk
 ``STATUS.BUSY`` then falls 8 cycles after the last increment, against the
 interface's rule that it falls no earlier than 16. Bench run ``busy`` now
 holds the last beat of a walk, has it taken 12.5 to 13.5 clk periods before
 the pclk edge at which the first synchronizer flop samples the core's busy
 for a ``STATUS`` read, and requires ``BUSY = 1`` from that read. The second
-mutant makes the walker's prefetch scan a fourth pass over the 27 window
-offsets, in which no offset is taken, so each scan ends 27 cycles later.
-Requests, their order and every result stay the same. The end of the scan
-gates the hand-over of a query's first key cube to the sequencer. At the
-start of a walk the longer scan delays that hand-over past the completion
-of the first key cube's data, so the first row and every later beat come
-4 to 28 cycles later in the bench's walks (4 for 1x1x1, 28 for the
-workload), while the interval between query cubes, ``cube_cycles``, stays
-27,648. Neither :doc:`interface` nor :doc:`plan` gives the latency from
-START to the first row, so no check derived from them tells this mutant
-from the design, and it remains a survivor.
+mutant inverts bit 0 of the pass in the end test of the walker's prefetch
+scan pointer, so the test becomes ``pass == 3``: each prefetch scan makes a
+fourth pass over the 27 window offsets, in which no offset is taken, and
+ends 27 cycles later. Requests, their order and every result stay the same.
+At the start of a walk the longer scan delays the hand-over of the first key
+cube to the sequencer past the completion of its fills, so the first row and
+every later beat come 4 to 28 cycles later in the bench's walks (4 for
+1x1x1, 28 for the workload), while ``cube_cycles`` stays 27,648. The
+specification gave no latency from START to the first row, so no check
+derived from it could tell this mutant from the design. :doc:`plan` now
+states the start of a walk (section Walk, window and key-cube order, Start
+of a walk): what each of the three passes of the prefetch scan does, when
+the query becomes current and its first key cube is handed to the sequencer,
+the pace of prompt fills, and the edges from START to the first row and to
+the first result beat of a 1x1x1 walk, counted through the stages of the
+walker, fill unit, rings, sequencer, PV array, normalizer and result port.
+For the 1x1x1 walk of run ``extents``, with prompt fills, the bench derives
+from that statement the edge at which row 0's last K read reaches its macro
+and the edge at which the first result beat is taken, both counted from the
+edge at which the NoC stop takes the Q request, with the phase of ``parity``
+taken from the release of ``rst_n``, and fails on any other edge.
 
-On the working tree after commit 650779a, ``signoff run
+On the working tree after commit b472e78, ``signoff run
 signoff/seguidilla_attn.toml --only lock,design,bench,coverage,mutants`` at
 width 16 passes: all nine bench runs pass, the runs cover 99.9% of lines and
-99.2% of branches, and they catch 29 of 30 mutants, the ``delivery_hold``
-mutant in run ``busy``, and 20 of 20 control mutants. The walker mutant
-survives. The nine runs also pass with the width set to 32 in a copy of the
-sources. With each mutant applied by hand to a copy of the RTL, the bench
-fails run ``busy`` at the new ``STATUS`` read on the ``delivery_hold``
-mutant, and passes all nine runs on the walker mutant.
+99.2% of branches, and they catch 30 of 30 mutants, the ``delivery_hold``
+mutant in run ``busy`` and the walker mutant in run ``extents``, and 20 of
+20 control mutants. With the walker mutant applied by hand to a copy of the
+RTL, the bench fails run ``extents`` at the new check, where row 0's last K
+read reaches its macro 221 edges after the Q request is taken against the
+derived 217, and passes the other eight runs. With that comparison switched
+off in a copy of the bench, the mutant fails the first-beat comparison
+instead (taken 322 edges after the Q request, against 318). The nine runs
+also pass with the width set to 32 in a copy of the sources, where the
+mutant fails run ``extents`` at the same check (189 against 185 edges). In
+a copy of the bench that moves the start of pclk and applies the check also
+to the 1x1x1 walk of run ``apb_reset``, the check passes with the row start
+on both phases of ``parity``. Sign-off's gate-level simulation, which runs
+the bench on the netlists, has not been run with the new check.
 
 The floorplan, placement and trial clock-tree figures come from the flow
 run ``w16_place_scan`` (runs/runs.csv). No netlist simulation and no

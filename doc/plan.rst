@@ -499,6 +499,169 @@ before any K or V cube of the next window and goes into the half that the
 current query does not read. A Q write waits only in the two cycles per row
 in which the current half is read.
 
+Start of a walk
+---------------
+
+The walker prepares each query in a prefetch scan before the query becomes
+current. The scan first hands the query's Q request to the fill unit and then
+makes three passes over the 27 window offsets, each pass in ascending
+``(oz, oy, ox)`` order at one offset per cycle. Pass 0 takes the offsets of
+group A, pass 1 those of group B and pass 2 those of group C, with the groups
+of the query being prepared, so the offsets are taken in its key-cube order.
+An offset outside the volume or outside the pass's group costs only its
+cycle. A taken offset of a cube that stays in the window copies the cube's
+slot from the current map into the next map, which adds one cycle. A taken
+offset of an entering cube, which is every cube of the first query, gets a
+free slot and sends the cube's K request and then its V request to the fill
+unit. With the request port free this adds four cycles: one to allocate the
+slot, one in which the fill unit takes the K request, and two for the V
+request, because the fill unit takes a request only while its request port
+register is empty and the NoC stop takes the K request out of it at the next
+edge. The scan ends in the cycle after it shows its last offset, offset 26
+of pass 2. It takes 81 cycles plus the cycles of its taken offsets, and
+longer when a busy query-buffer half, a missing free slot or the limit of
+eight outstanding requests holds it.
+
+The query becomes current at the edge after its scan has ended, once the
+current query, if there is one, has handed all its key cubes to the
+sequencer. From that edge the descriptor scan runs the same three passes
+over the new map, one offset per cycle, offers each key cube to the
+sequencer from the edge after its offset is shown, and holds the offer until
+the sequencer takes it. The sequencer takes a descriptor into its waiting
+register when that register is empty. It registers the descriptor ready one
+edge after it holds the descriptor and the walker shows the cube's K and V
+cubes and the query's Q cube filled, and it starts the cube's first row in
+the first cycle from that edge on in which ``parity`` reads 0 (see the issue
+rule under Pipeline). ``parity`` is reset by ``rst_seq``, the fourth
+register stage after ``rst_n`` (two synchronizer flops, ``port_hold`` and
+the unit's reset register). With edge 1 the first edge at which ``rst_n`` is
+sampled high, as in :ref:`resets`, ``parity`` reads 0 after edge 4 and after
+every later even-numbered edge.
+
+For a walk of one query cube (extents 1x1x1) with prompt fills the start
+runs as in the table below. Edges are counted from START, the edge at which
+the second flop of the core's start synchronizer takes ``start_req``.
+Prompt fills means that ``req_ready`` is held at 1, and that the NoC stop
+drives word 0 of an answer on the fill port from the edge after it takes the
+request and each further word from the edge at which the previous word is
+taken, with the answers back to back. The fill port then takes two words in
+every three cycles. ``fill_ready`` is loaded with 1 at an edge only if the
+words in the write buffer after that edge and the word taken at it are at
+most one together. A word spends one cycle in the input register and one at
+the head of the write buffer before the write register of the ring or the
+query buffer takes it, so after two words taken back to back the port pauses
+for one cycle. Word ``k`` of the walk's 96 fill words (Q cube, K cube, V
+cube) is therefore taken at edge ``q + 2 + k + floor(k / 2)``, where ``q`` is
+the edge at which the NoC stop takes the Q request.
+
+.. list-table:: Start of a 1x1x1 walk with prompt fills, at width 16
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - 0
+     - START: the start synchronizer shows ``start_req``.
+   * - 1
+     - The crossings accept the start (``start_pending``, and with it
+       ``walk_command_pending``).
+   * - 2
+     - ``walk_start`` pulse. The walker's clock-gate enable is loaded from
+       ``walk_command_pending``.
+   * - 3
+     - The walker takes ``walk_start``, sets its busy and enters the load
+       state. Its clock-gate enable is loaded while neither
+       ``walk_command_pending`` nor the walker's busy is 1, so the walker's
+       clock skips edge 4 and runs from edge 5.
+   * - 5
+     - The walker loads the record of query (0, 0, 0).
+   * - 6
+     - Q request in the walker's request register.
+   * - 7
+     - The fill unit takes the Q request into the request port register
+       (``req_valid``), and the prefetch scan shows offset 0 of pass 0.
+   * - 8
+     - The NoC stop takes the Q request (``q``).
+   * - 7 to 33
+     - Pass 0, 27 offsets, none taken: group A is empty for the last query.
+   * - 34 to 47
+     - Pass 1, offsets 0 to 13. Offset 13 holds the cube (0, 0, 0), which
+       is taken.
+   * - 48 to 53
+     - The cube's slot is allocated at 49. The fill unit takes the K request
+       at 50 and the V request at 52, and the NoC stop takes them at 51 and
+       53.
+   * - 52 to 91
+     - Pass 1, offsets 14 to 26, and pass 2, none taken: group C is empty
+       for the first query.
+   * - 92
+     - The scan has ended.
+   * - 93
+     - The query becomes current, and the descriptor scan shows offset 0 of
+       pass 0.
+   * - 134
+     - The descriptor of the cube, 27 + 13 offsets into the descriptor scan,
+       is offered to the sequencer.
+   * - 135
+     - The sequencer takes the descriptor. With the cube filled it would
+       register it ready at 136.
+   * - 10 to 152
+     - Fill words 0 to 95 taken at ``10 + k + floor(k / 2)``: the last word
+       of the Q cube at 56, of the K cube at 104, of the V cube at 152.
+   * - 153 to 158
+     - The V cube's last word: head of the write buffer at 153, ring write
+       register and bank write enable at 154, macro write and the fill
+       unit's commit at 155, ``fill_done`` at 156, slot marked filled in the
+       walker at 157, descriptor registered ready in the sequencer at 158.
+   * - 158 or 159
+     - The first cycle with ``parity`` 0 from edge 158 begins, and row 0 of
+       the cube starts.
+   * - ``R`` = 159 or 160
+     - K word 0 of row 0 in the sequencer's issue register.
+   * - ``R + 65``
+     - The row's last K read, the second slice of word 31, at its macro
+       (cycle 0 of the cycle table).
+   * - ``R + 78``
+     - P vector captured at the PV array input.
+   * - ``R + 93``
+     - The output-buffer macro samples the write of the row's O word 0.
+   * - ``R + 153``
+     - The macro samples the write of O word 15, and the output buffer loads
+       the normalizer's read of the row's word 0 into its input registers.
+   * - ``R + 165``
+     - First result beat on ``res_valid``, taken at ``R + 166`` with
+       ``res_ready`` high.
+
+The fill path decides the start of this walk: the descriptor waits in the
+sequencer from edge 135, and the cube becomes ready at 158, 22 edges after
+the descriptor alone would allow. Row 0 therefore starts 151 or 152 edges
+after ``q``, depending on the phase of ``parity``.
+
+From ``R`` on, the latencies follow the pipeline below for
+``S = 32 / ARRAY_WIDTH`` slices. The row's last K read reaches its macro at
+``R + 32 * S + 1`` and the P vector is captured 13 edges later (cycle
+table). The write of O word 0 reaches the output-buffer macro
+``pv_to_obuf_write`` edges after that, and the 16 O words of the row follow
+at one every ``2 * S`` cycles, so the macro samples word 15 at
+``R + 32 * S + 14 + pv_to_obuf_write + 30 * S``. The PV array flags the row
+finished with that word's write request two edges earlier, the normalizer
+counts the row at the next edge, and its read of the row's word 0 is granted
+in the following cycle, in which ``parity`` reads 1 and the PV array sends no
+request, so the output buffer's input registers take it at the edge at which
+the macro takes word 15. Word 1 is granted in the next cycle with ``parity``
+1, two edges later. Read data are in the output buffer's read register two
+edges after a grant, the two dimension pairs of the word enter the dividers
+in the two cycles after that, the dividers have six register stages, and the
+beat of the last pair loads the result port's output register at the next
+edge. ``res_valid`` thus rises 12 edges after the grant of word 0, at
+``R + 165`` at width 16 and ``R + 101`` at width 32, and the beat is taken
+at the next edge when ``res_ready`` is high.
+
+Bench run ``extents`` checks this sequence on its 1x1x1 walk: counted from
+``q``, row 0's last K read must reach its macro and the first result beat
+must be taken at the edges derived here, with the phase of ``parity`` taken
+from the release of ``rst_n``.
+
 
 Pipeline
 ========

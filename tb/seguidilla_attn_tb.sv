@@ -49,6 +49,30 @@ module seguidilla_attn_tb;
   // A row's K word 31 reaches its macro this many cycles after the row is issued
   localparam int ROW_ISSUE_TO_LAST_K_READ = CUBE_WORDS * READS_PER_WORD - 1 + RING_ISSUE_TO_MACRO;
 
+  // Start of a walk (plan.rst, Walk, window and key-cube order: Start of a walk), edges
+  // counted from START, the edge at which the core's start synchronizer shows start_req.
+  // The walker's prefetch scan shows pass 0, offset 0 after edge 7, in which the fill unit
+  // also takes the Q request into the request port register; the NoC stop takes it at 8.
+  localparam int START_TO_SCAN = 7;
+  localparam int START_TO_FIRST_REQUEST = 8;
+  localparam int SCAN_PASSES = 3;
+  localparam int WINDOW_OFFSETS = 27;
+  // A taken offset of an entering cube: slot, K request, and two cycles for the V request
+  localparam int ENTERING_CUBE_CYCLES = 4;
+  // The one cube (0, 0, 0) of a 1x1x1 walk is at the window's centre offset, 13, and in
+  // group B, so both scans take it in pass 1
+  localparam int CENTRE_OFFSET = 13;
+  // Fill stream: word k of the walk taken at q + 2 + k + k / 2 (two words in three cycles)
+  localparam int REQUEST_TO_FIRST_FILL = 2;
+  // Last word of a cube taken at edge a: input register a, write buffer a + 1, write
+  // register a + 2, macro write and commit a + 3, fill_done a + 4, slot or Q half filled in
+  // the walker a + 5, ready register of the sequencer a + 6
+  localparam int LAST_FILL_TO_READY = 6;
+  // Grant of a row's first O word to the normalizer, to the row's first result beat on
+  // res_valid: second word granted 2 edges later, its second pair enters the dividers
+  // after 3 more, six divider stages, the result port's output register
+  localparam int GRANT_TO_FIRST_BEAT = 2 + 3 + 6 + 1;
+
   // Bench drive offsets after the clock edges
   localparam real APB_DRIVE_NS = 1.0;
 
@@ -320,6 +344,13 @@ module seguidilla_attn_tb;
   realtime walk_start_time = 0.0;
   longint unsigned walk_start_cycle = 0;
 
+  // Edges of the walk's first request, first result beat and last fill word
+  longint unsigned first_request_cycle = 0;
+  int unsigned first_request_high_edges = 0;
+  realtime first_request_time = 0.0;
+  longint unsigned first_beat_cycle = 0;
+  longint unsigned last_fill_cycle = 0;
+
   // NoC model settings
   int req_ready_mode = REQ_READY_ALWAYS;
   int fill_latency_min = 1;
@@ -390,6 +421,11 @@ module seguidilla_attn_tb;
     if (request !== req_words[req_index]) begin
       fail($sformatf("%s: request %0d is %08h, expected %08h", walk_label, req_index, request, req_words[req_index]));
     end
+    if (req_index == 0) begin
+      first_request_cycle = cycle;
+      first_request_high_edges = core_high_edges;
+      first_request_time = $realtime;
+    end
     req_index++;
   endfunction
 
@@ -399,6 +435,9 @@ module seguidilla_attn_tb;
     end
     if (beat !== res_beats[res_index]) begin
       fail($sformatf("%s: %s is %032h, expected %032h", walk_label, beat_text(res_index), beat, res_beats[res_index]));
+    end
+    if (res_index == 0) begin
+      first_beat_cycle = cycle;
     end
     res_index++;
     if (res_index % BEATS_PER_CUBE == 0) begin
@@ -515,6 +554,7 @@ module seguidilla_attn_tb;
 
     // Accepted fill words
     if (fill_fire && sampled_rst_n && !fill_junk) begin
+      last_fill_cycle = cycle;
       fill_word++;
       if (fill_word == CUBE_WORDS) begin
         void'(answer_request.pop_front());
@@ -766,6 +806,11 @@ module seguidilla_attn_tb;
     obuf_probe_base = tb_probe_pkg::obuf_write_time.size();
     walk_start_time = $realtime;
     walk_start_cycle = cycle;
+    first_request_cycle = 0;
+    first_request_high_edges = 0;
+    first_request_time = 0.0;
+    first_beat_cycle = 0;
+    last_fill_cycle = 0;
   endfunction
 
   function automatic longint walk_cycle_limit();
@@ -888,6 +933,100 @@ module seguidilla_attn_tb;
                    req_index, res_index, cube_last_beat_cycle[case_cubes - 1] - walk_start_cycle));
   endtask
 
+  // Start of a 1x1x1 walk with prompt fills: the first row and the first result beat
+  // come at the edges that plan.rst derives (Walk, window and key-cube order: Start of a
+  // walk). Edges are counted from q, the edge at which the NoC stop takes the Q request,
+  // which is START + 8.
+  //
+  // Hand-over: the prefetch scan shows pass 0, offset 0 after START + 7 and one offset per
+  // cycle over three passes of 27 offsets, and the one cube adds four cycles for its slot
+  // and its K and V requests, so the scan has ended at START + 7 + 81 + 4 = START + 92 and
+  // the query becomes current at START + 93. The descriptor scan shows the cube's offset,
+  // 27 + 13 = 40 offsets in, after START + 133, offers the descriptor at START + 134, the
+  // sequencer takes it at START + 135 and can register it ready at START + 136 = q + 128.
+  //
+  // Fills: word k of the walk's 96 fill words (Q, K, V cube) is taken at q + 2 + k + k / 2,
+  // the V cube's last word (k = 95) at q + 144, and the sequencer registers the cube ready
+  // six edges later, at q + 150.
+  //
+  // Row start: the sequencer starts the row in the first cycle with parity 0 that begins at
+  // or after the later ready edge. Parity reads 0 after every edge with an even number
+  // counted from the release of rst_n (edge 1 is the first at which rst_n is sampled high),
+  // and K word 0 is in the issue register at the next edge, R. The row's last K read (word
+  // 31, last slice) reaches its macro at R + 32 * SLICES + 1, the P vector is captured 13
+  // edges later, the row's last O word is written PV_TO_OBUF_WRITE + 2 * SLICES * 15 edges
+  // after that, and at that edge the normalizer's read of the row's first word is granted;
+  // the first beat is on res_valid 12 edges later and is taken at the next edge.
+  task automatic check_walk_start(input string what);
+    longint unsigned start;
+    longint unsigned scan_end;
+    longint unsigned current;
+    longint unsigned offered;
+    longint unsigned scan_ready;
+    longint unsigned fill_last;
+    longint unsigned fill_ready;
+    longint unsigned decision;
+    longint unsigned issue;
+    longint unsigned grant;
+    longint unsigned expected_read;
+    longint unsigned expected_beat;
+    longint unsigned read_edge;
+    int fill_words;
+    realtime read_time;
+
+    if (case_cubes != 1 || case_requests != 3) begin
+      fail($sformatf("%s: the walk-start check needs a 1x1x1 walk", what));
+    end
+    if (req_ready_mode != REQ_READY_ALWAYS || fill_latency_min != 1 || fill_latency_spread != 0 ||
+        fill_gap_percent != 0 || res_ready_mode != RES_READY_ALWAYS || res_hold_at >= 0) begin
+      fail($sformatf("%s: the walk-start check needs prompt ports", what));
+    end
+    if (k_reads_since_start() != CUBE_ROWS || res_index != BEATS_PER_CUBE) begin
+      fail($sformatf("%s: the walk-start check needs the complete walk", what));
+    end
+
+    // Hand-over path: scan end, current query, descriptor offered, taken, ready
+    start = first_request_cycle - START_TO_FIRST_REQUEST;
+    scan_end = start + START_TO_SCAN + SCAN_PASSES * WINDOW_OFFSETS + ENTERING_CUBE_CYCLES;
+    current = scan_end + 1;
+    offered = current + WINDOW_OFFSETS + CENTRE_OFFSET + 1;
+    scan_ready = offered + 2;
+
+    // Fill path
+    fill_words = 3 * CUBE_WORDS;
+    fill_last = first_request_cycle + REQUEST_TO_FIRST_FILL + (fill_words - 1) + (fill_words - 1) / 2;
+    fill_ready = fill_last + LAST_FILL_TO_READY;
+
+    // Row start in the first cycle with parity 0
+    decision = (scan_ready > fill_ready) ? scan_ready : fill_ready;
+    if ((first_request_high_edges + (decision - first_request_cycle)) % 2 != 0) begin
+      decision++;
+    end
+    issue = decision + 1;
+    expected_read = issue + ROW_ISSUE_TO_LAST_K_READ;
+    grant = expected_read + HANDOFF_CYCLES + PV_TO_OBUF_WRITE + 2 * READS_PER_WORD * (OBUF_WORDS_PER_ROW - 1);
+    expected_beat = grant + GRANT_TO_FIRST_BEAT + 1;
+
+    // The macro's clock edge can follow the bench's edge by the clock tree's insertion
+    // delay (at most 350 ps) in a netlist simulated with delays, so the time is rounded
+    // down with a quarter period of margin
+    read_time = tb_probe_pkg::k_word31_read_time[k_probe_base + READS_PER_WORD - 1];
+    read_edge = first_request_cycle + longint'($floor((read_time - first_request_time) / period_ns + 0.25));
+
+    if (read_edge != expected_read) begin
+      fail($sformatf("%s: the first row's last K read reached its macro %0d edges after the Q request was taken, expected %0d (hand-over ready at %0d, last fill word expected at %0d and taken at %0d)",
+                     what, read_edge - first_request_cycle, expected_read - first_request_cycle,
+                     scan_ready - first_request_cycle, fill_last - first_request_cycle,
+                     last_fill_cycle - first_request_cycle));
+    end else if (first_beat_cycle != expected_beat) begin
+      fail($sformatf("%s: the first result beat was taken %0d edges after the Q request, expected %0d", what,
+                     first_beat_cycle - first_request_cycle, expected_beat - first_request_cycle));
+    end else begin
+      note($sformatf("%s: first row issued %0d and first result beat taken %0d edges after the Q request, as derived",
+                     what, issue - first_request_cycle, expected_beat - first_request_cycle));
+    end
+  endtask
+
   // End of an aborted walk. The delivered query cubes are the first ones of the
   // walk: every query cube with a beat accepted before the ABORT, and every one
   // whose last key cube had begun when the core saw the ABORT.
@@ -958,7 +1097,8 @@ module seguidilla_attn_tb;
     STEP_READ,              // read value, expect extra, pslverr flag
     STEP_WRITE,             // write extra to value, pslverr flag
     STEP_CUBE_CYCLES,       // cube_cycles from the last walk
-    STEP_BUSY_AFTER_LAST    // hold the walk's last beat, then read STATUS 13 clk cycles after it is taken
+    STEP_BUSY_AFTER_LAST,   // hold the walk's last beat, then read STATUS 13 clk cycles after it is taken
+    STEP_WALK_START         // first row and first result beat of a 1x1x1 walk at the derived edges
   } step_kind_e;
 
   typedef struct {
@@ -1032,6 +1172,9 @@ module seguidilla_attn_tb;
     foreach (names[i]) begin
       add(STEP_CASE, names[i]);
       add_walk(names[i]);
+      if (names[i] == "x1y1z1") begin
+        add(STEP_WALK_START, names[i]);
+      end
     end
   endfunction
 
@@ -1560,6 +1703,10 @@ module seguidilla_attn_tb;
         end
         res_hold_at = -1;
         res_release_time = 0.0;
+      end
+
+      STEP_WALK_START: begin
+        check_walk_start(step.text);
       end
 
       default: begin
