@@ -98,10 +98,11 @@ $(eval $(call flow_stage,global_place,flow/tcl/global_place.tcl,$(FLOW_PNR)/2_6_
 $(eval $(call flow_stage,scan_stitch,flow/tcl/scan_stitch.tcl,$(FLOW_PNR)/3_1_global_place.odb,$(FLOW_PNR)/3_1_stitched.odb))
 $(eval $(call flow_stage,repair,flow/tcl/repair.tcl,$(FLOW_PNR)/3_1_stitched.odb,$(FLOW_PNR)/3_2_placed.odb))
 $(eval $(call flow_stage,cts,flow/tcl/cts.tcl,$(FLOW_PNR)/3_2_placed.odb,$(FLOW_PNR)/4_1_cts.odb))
-$(eval $(call flow_stage,global_route,flow/tcl/global_route.tcl,$(FLOW_PNR)/4_1_cts.odb,$(FLOW_PNR)/5_1_grt.odb))
+$(eval $(call flow_stage,global_route,flow/tcl/global_route.tcl,$(FLOW_PNR)/4_1_cts.odb,$(FLOW_PNR)/5_1_grt.odb,flow/tcl/clock_balance.tcl))
 $(eval $(call flow_stage,detail_route,flow/tcl/detail_route.tcl,$(FLOW_PNR)/5_1_grt.odb,$(FLOW_PNR)/5_2_route.odb))
-$(eval $(call flow_stage,eco,flow/tcl/eco.tcl,$(FLOW_PNR)/5_2_route.odb,$(FLOW_PNR)/5_3_eco.odb,flow/tcl/extract.tcl))
-$(eval $(call flow_stage,finish,flow/tcl/finish.tcl,$(FLOW_PNR)/5_3_eco.odb,$(FLOW_BUILD)/final/seguidilla_attn.odb))
+$(eval $(call flow_stage,eco,flow/tcl/eco.tcl,$(FLOW_PNR)/5_2_route.odb,$(FLOW_PNR)/5_3_eco.odb,flow/tcl/extract.tcl flow/tcl/clock_balance.tcl))
+$(eval $(call flow_stage,eco_timing,flow/tcl/eco_timing.tcl,$(FLOW_PNR)/5_3_eco.odb,$(FLOW_PNR)/5_4_eco.odb,flow/tcl/eco.tcl flow/tcl/extract.tcl flow/tcl/clock_balance.tcl))
+$(eval $(call flow_stage,finish,flow/tcl/finish.tcl,$(FLOW_PNR)/5_4_eco.odb,$(FLOW_BUILD)/final/seguidilla_attn.odb))
 
 .PHONY: synth scan floorplan place cts route eco final
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -110,7 +111,7 @@ floorplan: $(FLOW_PNR)/2_6_pdn.odb
 place: $(FLOW_PNR)/3_2_placed.odb
 cts: $(FLOW_PNR)/4_1_cts.odb
 route: $(FLOW_PNR)/5_2_route.odb
-eco: $(FLOW_PNR)/5_3_eco.odb
+eco: $(FLOW_PNR)/5_4_eco.odb
 final: $(FLOW_BUILD)/final/seguidilla_attn.odb
 
 # Hand-off views of the final database: make views
@@ -157,6 +158,9 @@ $(eval $(call flow_report,final_utilization,scripts/report_utilization.tcl,$(FLO
 $(eval $(call flow_report,final_vt_mix,scripts/report_vt_mix.tcl,$(FLOW_FINAL)))
 $(eval $(call flow_report,final_timing,scripts/report_timing.tcl,$(FLOW_FINAL),REPORT_CLOCK_TREE=1))
 $(eval $(call flow_report,final_clock_tree,scripts/report_clock_tree.tcl,$(FLOW_FINAL)))
+# Ring read paths (macro clock pin through the read outputs to the first register) and the two SDC files' exceptions
+$(eval $(call flow_report,final_ring_reads,scripts/report_ring_reads.tcl,$(FLOW_FINAL),FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC))))
+$(FLOW_REPORTS)/final_ring_reads.txt: $(FLOW_SDC) $(FLOW_SHIFT_SDC) scripts/report_parasitics.tcl
 
 $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/final_small.png &: $(FLOW_FINAL) scripts/layout_picture.tcl
 	@echo "flow report: final.png"
@@ -166,11 +170,15 @@ $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/final_small.png &: $(FLOW_FINAL) scrip
 		|| { tail -n 20 $(FLOW_LOGS)/report_final_picture.log; exit 1; }
 
 FLOW_FINAL_REPORTS := $(addprefix $(FLOW_REPORTS)/,final_utilization.txt final_vt_mix.txt \
-	final_timing.txt final_clock_tree.txt final.png)
+	final_timing.txt final_clock_tree.txt final_ring_reads.txt final.png)
 
 .PHONY: flow-reports flow-record flow-final-reports flow-final-record
 flow-reports: $(FLOW_PLACED_REPORTS) $(FLOW_CTS_REPORTS)
 flow-final-reports: $(FLOW_FINAL_REPORTS)
+
+# Ring read paths of the final database: make ring-reads (fails when a path cannot be timed or an exception touches one)
+.PHONY: ring-reads
+ring-reads: $(FLOW_REPORTS)/final_ring_reads.txt
 
 # Short excerpts of the reports, committed under runs/flow
 FLOW_RECORD := runs/flow
@@ -196,6 +204,7 @@ flow-final-record: flow-final-reports
 	@sed -n '1,/^Startpoint/p' $(FLOW_REPORTS)/final_timing.txt | grep -v '^Startpoint' > $(FLOW_RECORD)/final_timing.txt
 	@sed -n '/^The 300 worst endpoints/,$$p' $(FLOW_REPORTS)/final_timing.txt | head -n 42 >> $(FLOW_RECORD)/final_timing.txt
 	@cp $(FLOW_REPORTS)/final_small.png $(FLOW_RECORD)/final_small.png
+	@cp $(FLOW_REPORTS)/final_ring_reads.txt $(FLOW_RECORD)/final_ring_reads.txt
 	@echo "flow: final excerpts in $(FLOW_RECORD)"
 
 # Scan flush of the final netlist: chains traced in the database, then shifted in Verilator.
@@ -286,10 +295,46 @@ check-test:
 # End of project checks
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Report of a release run: doc/report.rst
+# ------------------------------------------------------------------------------
+#
+#   make report RUN=NAME [COMMIT=SHA]  writes doc/report.rst from the run's outputs with
+#                                      scripts/write_report.py; COMMIT defaults to HEAD
+#   make report-test                   the generator's own tests (tests/report, inputs in tests/cases/report)
+#
+# The report reads and builds nothing: make signoff (final reports, width-32 bench, full sign-off)
+# and make flow-final-reports (final_utilization.txt) come first. A missing input or a figure that
+# does not parse stops it, and doc/report.rst is then left as it was.
+
+REPORT_OUT ?= doc/report.rst
+REPORT_SIGNOFF ?= $(SIGNOFF_OUT)/full
+REPORT_BENCH_W32 ?= build/bench_w32
+
+.PHONY: report report-test
+report:
+	@test -n "$(RUN)" || { echo "report: name the run, as in make report RUN=release_3"; exit 1; }
+	python3 scripts/write_report.py --run $(RUN) $(if $(COMMIT),--commit $(COMMIT)) \
+		--flow-reports $(FLOW_REPORTS) --signoff $(REPORT_SIGNOFF) --bench-w32 $(REPORT_BENCH_W32) \
+		--design design.json --limits signoff/seguidilla_attn.limits.toml --out $(REPORT_OUT)
+
+report-test:
+	python3 -m pytest tests/report -q
+
+ci: report-test
+
+# ------------------------------------------------------------------------------
+# End of report
+# ------------------------------------------------------------------------------
+
 # Full sign-off from a clean checkout: every level to GDS, the command, and the project's own checks
 .PHONY: signoff
-signoff: final scan-flush xcheck bench-w32 project-checks
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full
+# The project's checks run after the command, whatever its verdict, and either failing fails the target.
+signoff: final scan-flush xcheck bench-w32
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=$$?; \
+	$(MAKE) --no-print-directory project-checks ring-reads || status=1; \
+	exit $$status
 
 # The README's picture, the small copy that the picture rule writes beside the layout picture
 readme-picture: $(FLOW_REPORTS)/placed.png

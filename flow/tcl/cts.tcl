@@ -70,6 +70,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80
 
 # Each macro joins the clock net that reaches most of the flops in its wrapper.
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set halo [[odb::dbDoubleProperty_find $block flow_halo] getValue]
 foreach inst [flow_macro_insts] {
   set wrapper [file dirname [$inst getName]]
   set votes [dict create]
@@ -88,8 +90,26 @@ foreach inst [flow_macro_insts] {
     continue
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  [$inst findITerm clk] connect [$block findNet $leaf]
-  puts "cts: [$inst getName] clk on $leaf"
+  # A macro's clock pin loads 25 fF, as much as 40 flops. On its registers' leaf it made that
+  # leaf the slowest of the tree and its flops' clock slew the worst (71.6 ps at TT in run
+  # release_2, against 60). The macro gets a leaf buffer of its own beside its clock pin,
+  # driven from the same net as its registers' leaf buffer, so both see one arrival.
+  set leaf_driver [[net_driver [$block findNet $leaf]] getInst]
+  set leaf_input [[$leaf_driver findITerm A] getNet]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set macro_box [$inst getBBox]
+  set pin_x [ord::dbu_to_microns [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
+  set pin_y [ord::dbu_to_microns [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
+  if { abs([$pin_box xMin] - [$macro_box xMin]) < abs([$macro_box xMax] - [$pin_box xMax]) } {
+    set x [expr { [ord::dbu_to_microns [$macro_box xMin]] - $halo - 2.0 }]
+  } else {
+    set x [expr { [ord::dbu_to_microns [$macro_box xMax]] + $halo + 1.0 }]
+  }
+  set name [string map {/ _} [$inst getName]]_clkbuf
+  set output [new_clock_net ${name}_net]
+  place_buffer $macro_clock_buffer $name $x $pin_y $leaf_input $output
+  [$inst findITerm clk] connect $output
+  puts "cts: [$inst getName] clk on its own buffer beside [$leaf_driver getName]"
 }
 
 # Trunk
@@ -116,7 +136,6 @@ set pin_x [ord::dbu_to_microns [$pin_box xMax]]
 set pin_y [ord::dbu_to_microns [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
 set core [$block getCoreArea]
 set trunk_y [expr { max($pin_y, [ord::dbu_to_microns [$core yMin]] + 1.0) }]
-set halo [[odb::dbDoubleProperty_find $block flow_halo] getValue]
 set leg_x $tap_x
 foreach inst [flow_macro_insts] {
   set box [$inst getBBox]
@@ -330,6 +349,19 @@ foreach net $tree_roots {
   puts "cts: [$net getName]: [llength $leaves] leaf buffers, [llength $levels] level buffers replaced by [expr { $spine_count - $before }]"
 }
 
+# Upper-level wires: the trunk's rule
+# A spine's input wire runs up to 110 um, and on run release_2's routed wires the one from the
+# tree's root to the K ring's channel took 52 ps. The root and spine nets get the trunk's
+# double width and spacing, which halves their resistance and their coupling.
+set ruled 0
+foreach net [$block getNets] {
+  if { [string match clk_spine_*_net [$net getName]] || [string match clknet_0_* [$net getName]] } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr ruled
+  }
+}
+puts "cts: $ruled root and spine nets on the rule clock_trunk"
+
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -442,45 +474,11 @@ foreach input $tree_inputs {
   dict set tree_sink_lists [$inst getName] [tree_sinks [[$inst findITerm $output] getNet]]
 }
 
-# Late leaves
-# A leaf whose latest sink comes more than the hoist margin after the mean of all sinks moves
-# up one level: its buffer takes the clock from the input net of its parent spine. With a
-# margin of 15 ps and two rounds, 184 leaves moved, the nets above them slowed, and the
-# latest sink went from 370 to 469 ps.
-set hoist_margin 30.0
-sta::worst_slack_cmd max
-set leaf_nets [dict create]
-dict for {name sinks} $tree_sink_lists {
-  foreach iterm $sinks {
-    dict lappend leaf_nets [[$iterm getNet] getName] $iterm
-  }
-}
-set latencies [dict create]
-set sum 0.0
-set count 0
-dict for {net sinks} $leaf_nets {
-  set values [lmap iterm $sinks { sink_latency $iterm }]
-  dict set latencies $net [tcl::mathfunc::max {*}$values]
-  set sum [expr { $sum + [tcl::mathop::+ {*}$values] }]
-  incr count [llength $values]
-}
-set mean [expr { $sum / $count }]
-set hoisted 0
-dict for {net latest} $latencies {
-  if { $latest < $mean + $hoist_margin } {
-    continue
-  }
-  set leaf [[net_driver [$block findNet $net]] getInst]
-  set parent [net_driver [[$leaf findITerm A] getNet]]
-  if { $parent eq "" || ![string match clk_spine_* [[$parent getInst] getName]] } {
-    continue
-  }
-  set input [$leaf findITerm A]
-  $input disconnect
-  $input connect [[[$parent getInst] findITerm A] getNet]
-  incr hoisted
-}
-puts [format "cts: mean sink latency %.1f ps, %d late leaves moved up a level" $mean $hoisted]
+# Late leaves keep their place in the tree. Moving a late leaf up one level, onto its parent
+# spine's input net, loaded the nets above it: on run dev_1 28 leaves moved (margin 30 ps), the
+# softmax tree's root net, which spans the unit's three placement clusters, took 100 ps, and
+# the latest sink went from 368 to 436 ps on the stage's estimate. The delay rounds below and
+# the clock balance after global route act on early leaves only.
 estimate_parasitics -placement
 
 # Rounds of delay buffers: each round measures every tree once, and a tree whose latest

@@ -1,4 +1,10 @@
 # Timing ECO on the routed block: repair on extracted parasitics, reroute of the touched nets
+#
+# The first pass (stage eco) also balances the clock leaves on the extracted wires; the second
+# (stage eco_timing, flow/tcl/eco_timing.tcl) repairs only what the first one's reroute left.
+if { ![info exists ::eco_clock_balance] } {
+  set ::eco_clock_balance 1
+}
 source $::env(FLOW_TCL)/common.tcl
 set ::clock_tree_built 1
 flow_open
@@ -6,6 +12,10 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(FLOW_TCL)/clock_balance.tcl
+
+# Skew window of the clock balance at SS, in ps: the plan's 60 ps, within the limit of 80
+set clock_window 60.0
 
 # Extracted parasitics, from a session of their own, read once for each corner
 set spef [file join $::env(TMPDIR) seguidilla_attn_eco_[pid].spef]
@@ -16,7 +26,7 @@ foreach corner {SS FF} {
 }
 file delete $spef
 
-set summary [flow_report_file eco.txt]
+set summary [flow_report_file [expr { $::eco_clock_balance ? "eco.txt" : "eco_timing.txt" }]]
 proc report_eco_timing { file_name title } {
   set out [open $file_name a]
   puts $out $title
@@ -30,24 +40,34 @@ proc report_eco_timing { file_name title } {
 file delete -force $summary
 report_eco_timing $summary "routed, extracted"
 
-if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+# Cells before the changes, with their masters and places
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# Clock balance on the extracted wires
+# The global-route stage balanced the leaves on its estimate; what that estimate missed is
+# taken up here. Each delay buffer sits on its leaf buffer, so the parasitics read stay valid
+# for the measurement.
+set clock_buffers 0
+if { $::eco_clock_balance } {
+  set clock_buffers [clock_balance::run $clock_window $summary {}]
+}
+
+if { $clock_buffers == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+  global_route -end_incremental
   set out [open $summary a]
-  puts $out "no violation: the routed database is kept as it is"
+  puts $out "no violation and no clock leaf to delay: the routed database is kept as it is"
   close $out
   file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
   return
 }
 
-# Cells before the repair, with their masters and places
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair
 # Buffers are only added, never removed, so that every net whose pins change belongs to a new,
 # resized or moved cell. Nets that keep their wires keep their extracted parasitics here.
-global_route -start_incremental
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -skip_buffer_removal
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -123,6 +123,20 @@ write_congestion_map $map "first global route"
 estimate_parasitics -global_routing
 report_stage_timing $timing "global route, before repair"
 
+# Clock balance on the global routes
+# The tree was balanced on the clock-tree stage's estimate; the early leaves are delayed here on
+# the routed clock wires, within the plan's window of 60 ps at SS (flow/tcl/clock_balance.tcl).
+source $::env(FLOW_TCL)/clock_balance.tcl
+set balance_report [flow_report_file global_route_clock_balance.txt]
+file delete -force $balance_report
+clock_balance::run 60.0 $balance_report {
+  set_placement_padding -global -left 1 -right 1
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $markers
+  estimate_parasitics -global_routing
+}
+
 # Slew, capacitance and fanout on the routed wires
 # The mode pins are constants in functional timing, which would leave the scan enable's tree
 # out of repair; they are released for this step and held again as the SDC holds them.
