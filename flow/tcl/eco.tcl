@@ -46,6 +46,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+# The detailed placer is set up before any insertion (a cell it moves counts as moved below).
+set_placement_padding -global -left 1 -right 1
+detailed_placement
 
 # Clock balance on the extracted wires
 # The global-route stage balanced the leaves on its estimate; what that estimate missed is

@@ -126,9 +126,15 @@ report_stage_timing $timing "global route, before repair"
 # Clock balance on the global routes
 # The tree was balanced on the clock-tree stage's estimate; the early leaves are delayed here on
 # the routed clock wires, within the plan's window of 60 ps at SS (flow/tcl/clock_balance.tcl).
+# The detailed placer is set up first: a new buffer is legalized as it is inserted, and without
+# a placer in the session that stopped OpenROAD with a floating-point exception.
 source $::env(FLOW_TCL)/clock_balance.tcl
 set balance_report [flow_report_file global_route_clock_balance.txt]
 file delete -force $balance_report
+set_placement_padding -global -left 1 -right 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $markers
 clock_balance::run 60.0 $balance_report {
   set_placement_padding -global -left 1 -right 1
   global_route -start_incremental
