@@ -54,12 +54,90 @@ detailed_placement
 # The global-route stage balanced the leaves on its estimate; what that estimate missed is
 # taken up here. Each delay buffer sits on its leaf buffer, so the parasitics read stay valid
 # for the measurement.
+# Late trees
+# The clock-tree stage put delay buffers ahead of some clock gates, so that each gated tree's
+# latest sink met the latest of all on that stage's estimate. Where a delayed tree now holds
+# the latest sink on extracted wires (on run release_3's global routes, the normalizer's tree
+# came 5.7 ps after any other), the delay buffer at its gate is taken out, which cuts the
+# insertion delay; the early leaves are then delayed to the new latest sink below.
+proc gated_tree_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock] } {
+      lappend sinks $iterm
+    } elseif { [regexp {^BUF} $master] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend sinks {*}[gated_tree_sinks $output]
+      }
+    }
+  }
+  return $sinks
+}
+
+set removed_delays 0
+set eco_touched_nets [dict create]
+if { $::eco_clock_balance } {
+  for { set round 0 } { $round < 3 } { incr round } {
+    sta::worst_slack_cmd max
+    set trees [dict create]
+    set latest 0.0
+    foreach inst [$block getInsts] {
+      if { ![string match ICG* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set times [lmap iterm [gated_tree_sinks [[$inst findITerm GCLK] getNet]] { clock_balance::latency $iterm }]
+      dict set trees [$inst getName] [tcl::mathfunc::max {*}$times]
+    }
+    dict for {name spans} [clock_balance::spans [clock_balance::leaves]] {
+      set latest [expr { max($latest, [lindex $spans 1]) }]
+    }
+    set removed 0
+    dict for {name high} $trees {
+      if { $high < $latest - 5.0 } {
+        continue
+      }
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      set delayed [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$delayed getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || ![string match *_delay_* [$driver getName]] || [llength [$delayed getITerms]] != 2 } {
+        continue
+      }
+      set input [[$driver findITerm A] getNet]
+      set driver_name [$driver getName]
+      $clock_pin disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $delayed
+      $clock_pin connect $input
+      dict set eco_touched_nets [$input getName] $input
+      set out [open $summary a]
+      puts $out [format "late tree: %s held the latest sink (%.1f ps); its delay buffer %s removed" $name $high $driver_name]
+      close $out
+      incr removed
+    }
+    incr removed_delays $removed
+    if { $removed == 0 } {
+      break
+    }
+  }
+}
+
 set clock_buffers 0
 if { $::eco_clock_balance } {
   set clock_buffers [clock_balance::run $clock_window $summary {}]
 }
 
-if { $clock_buffers == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+if { $clock_buffers == 0 && $removed_delays == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
   global_route -end_incremental
   set out [open $summary a]
   puts $out "no violation and no clock leaf to delay: the routed database is kept as it is"
@@ -92,6 +170,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# Nets that lost a removed delay buffer
+dict for {name net} $eco_touched_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
