@@ -330,9 +330,11 @@ ci: report-test
 # Full sign-off from a clean checkout: every level to GDS, the command, and the project's own checks
 .PHONY: signoff
 # The project's checks run after the command, whatever its verdict, and either failing fails the target.
+# SIGNOFF_FLAGS passes flags to the command, as in make signoff SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 signoff: final scan-flush xcheck bench-w32
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) --no-print-directory project-checks ring-reads || status=1; \
 	exit $$status
 
