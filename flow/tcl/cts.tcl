@@ -349,18 +349,10 @@ foreach net $tree_roots {
   puts "cts: [$net getName]: [llength $leaves] leaf buffers, [llength $levels] level buffers replaced by [expr { $spine_count - $before }]"
 }
 
-# Upper-level wires: the trunk's rule
-# A spine's input wire runs up to 110 um, and on run release_2's routed wires the one from the
-# tree's root to the K ring's channel took 52 ps. The root and spine nets get the trunk's
-# double width and spacing, which halves their resistance and their coupling.
-set ruled 0
-foreach net [$block getNets] {
-  if { [string match clk_spine_*_net [$net getName]] || [string match clknet_0_* [$net getName]] } {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr ruled
-  }
-}
-puts "cts: $ruled root and spine nets on the rule clock_trunk"
+# Root and spine nets keep the default rule. With the trunk's double width on M4 to M7 they
+# left 550 Rect Only markers on M4 and M5 after the third pass of the detailed route of run
+# release_3 (a wide wire that ends on a via to a leaf buffer's pin is not a rectangle), and
+# three more passes took them only to 390.
 
 global_connect
 set_placement_padding -global -left 1 -right 1
