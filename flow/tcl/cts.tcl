@@ -350,9 +350,9 @@ foreach net $tree_roots {
 }
 
 # Root and spine nets keep the default rule. With the trunk's double width on M4 to M7 they
-# left 550 Rect Only markers on M4 and M5 after the third pass of the detailed route of run
-# release_3 (a wide wire that ends on a via to a leaf buffer's pin is not a rectangle), and
-# three more passes took them only to 390.
+# left Rect Only markers on M4 and M5 in the detailed route of run release_3 (a wide wire that
+# ends on a via to a leaf buffer's pin is not a rectangle): 1,097 after the first pass and
+# still 390 after the eighth.
 
 global_connect
 set_placement_padding -global -left 1 -right 1
