@@ -12,7 +12,7 @@ if { ![grt::have_routes] } {
 
 # The router's result depends on its seed and on how its work is split among threads, so
 # both are fixed: a rerun of the same database gives the same wires.
-set_thread_count 8
+set_thread_count 12
 set_routing_layers -signal M2-M7 -clock M4-M7
 set violations_file [flow_report_file detail_route_violations.rpt]
 file delete -force $violations_file

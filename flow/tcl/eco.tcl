@@ -188,7 +188,7 @@ puts $out "cells new, resized or moved: $changed; nets rerouted: [dict size $tou
 close $out
 
 # Same seed and thread count as the detailed-route stage
-set_thread_count 8
+set_thread_count 12
 detailed_route -or_seed 17 -verbose 1
 set violations [detailed_route_num_drvs]
 flow_save
