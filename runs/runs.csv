@@ -11,3 +11,5 @@ final_drt_2,2026-12-20 05:11,68f59a0,16,detailed route (lost),,,,0,0 after 8 ite
 w16_tree_2,2026-12-20 04:56,4d76f26,16,trial clock tree,9.0,0,-0.6,0 (estimate),,78447,11168,leaf clusters of 30 sinks in 80 um: 394 ps insertion and 83 ps skew at SS (90 ps at FF); 6300 hold buffers mostly on scan links
 release_1,2026-12-20 09:17,ec58b3f,16,sign-off (full),-28.3,-855.7,-1.6 (func FF); -58.2 (shift),0,0,79031,11211,"routed and filled; SIGNOFF FAIL: setup at SS, hold, IR drop 6.1%, one clock-pin slew, rtl comparison"
 release_2,2026-12-20 13:02,60cc217,16,detailed route (3 markers); partial sign-off,met,0,-6.6 (func FF),0,"3 (router, clk pin)",74108,10859,"setup met; IR 4.22% VDD; skew 96.7 ps at SS; the trunk rule on the clk pin left 3 markers, fixed in 5ffd255"
+dev_1,2026-12-20 15:45,539aed9 (working tree),16,clock tree (trial),,,,,,,,"late-leaf hoisting moved 28 leaves onto spine inputs; latest sink 436 ps on the tree stage's estimate (368 without); hoisting dropped in 6587951"
+release_3,2026-12-20 16:37,e6bd509,16,detailed route (stopped),39.9 (global route),0,6.3 (global route FF),0,"396 after 8 passes, 390 of them Rect Only on M4/M5",74522,10916,"clock balance at global route 66.7 to 59.1 ps at SS; the spine nets' double-width rule left Rect Only markers; route stopped, rule removed in 9c276d8"

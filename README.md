@@ -5,99 +5,106 @@ diffusion-transformer accelerator. Each query cube of 2x2x4 tokens (head
 dimension 64, FP8 E4M3 inputs) attends to the 3x3x3 key cubes around it with
 an online softmax, and the engine returns BF16 rows bit-exact against the
 reference model in `model/`. It is hardened in ASAP7 at 1.125 GHz (889 ps at
-SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 72,900 cells
-at the shipped array width of 16 products per cycle.
+SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 72,900
+synthesized cells (74,000 to 79,000 placed and routed) at the shipped array
+width of 16 products per cycle.
 
-![Routed design of run release_1, cells coloured by unit](runs/flow/final_small.png)
+![Routed design of run release_2, cells coloured by unit, with the legend](runs/flow/release_2_final_small.png)
 
-## Targets and results
-
-Figures come from run `release_1` (commit ec58b3f, `make final` from an empty
-build folder, then `signoff run signoff/seguidilla_attn.toml` in full, see
-`runs/records/release_1.rst` and `runs/signoff/release_1.txt`), except where
-the row names another source. Timing is sign-off's, on extracted parasitics
-with 5% OCV; clock figures are the project's report on the same parasitics.
-The second release run follows below.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, setup at SS | 889 ps, slack >= 0 | -28.3 ps on 60 endpoints (K ring write enable into the fill unit's skid buffer) | sign-off `slack` |
-| hold at FF (and SS, TT) | slack >= 0 | -1.6 ps on one scan link at FF; +19.3 ps at SS | sign-off `slack` |
-| scan shift at 200 MHz | slack >= 0 | setup +1,243 ps; hold -58 ps from `rst_n` (the shift SDC now holds the resets) | sign-off `slack` |
-| clock insertion delay | <= 350 ps | 345.5 ps at SS (latest sink; mean 299.0 ps) | `runs/flow/release_1_clock_tree.txt` |
-| clock skew | <= 80 ps | 83.7 ps at SS, 84.8 at TT, 87.3 at FF | `runs/flow/release_1_clock_tree.txt` |
-| clock-pin slew at TT | <= 60 ps | 66.2 ps on one flop | sign-off `clocks` |
-| SLVT share of cells | <= 32% | 18.6% | `runs/flow/release_1_vt_mix.txt` |
-| starting utilization | 46% | 45.7% (outline 277.2 x 207.9 um, 4:3) | `runs/flow/floorplan.txt` |
-| global-route overflow | 0 | 0 | `runs/records/release_1.rst` |
-| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers outside the kit's stock rules, LVS clean (macros as black boxes) | sign-off `routing`, `drc`, `lvs` |
-| static IR drop | <= 3% per rail | 6.12% VDD, 6.04% VSS at 95.5 mW | sign-off `ir` |
-| interior query cube at width 32 | <= 14,500 cycles | 13,824 (27,648 at the shipped width 16) | bench `workload` |
-| handoff, last K word to P at the PV array | <= 17 cycles | 13 | bench, every run |
-| bit-exact against the model | all beats | 9 of 9 bench runs pass on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
-| coverage, mutants | 90% lines and branches | 99.9% lines, 99.2% branches; 93% of mutants killed, 2 survivors change only timing | sign-off `coverage`, `mutants` |
-| cells | about 50,000 (bar 100,000) | 72,870 synthesized, 79,031 placed and routed | sign-off `size`, `placement` |
-| equivalence | final = synthesized | passes | sign-off `equiv` |
-
-### Second release run
-
-Run `release_2` (commit 60cc217: dead logic removed before the scan swap, the
-rebuilt clock tree, M7 at 10.8 um and the mesh at 21.6 um, a 35 ps setup
-margin at global route) reached a detailed route with three markers, all on
-the `clk` pin, where the trunk's double-width rule met the pin (fixed in
-5ffd255). Its filled database went through `signoff run --only
-power,ir,slack,clocks,electrical,routing` (`runs/records/release_2.rst`,
-`runs/signoff/release_2.txt`); DRC, LVS and the other checks were not run.
-
-| target | limit | release_1 | release_2 |
-|---|---|---|---|
-| setup at SS | slack >= 0 | -28.3 ps | +40.5 ps (worst over all corners and both modes) |
-| hold at FF | slack >= 0 | -1.6 ps | -6.6 ps on two scan links |
-| static IR drop | <= 3% per rail | 6.12% VDD, 6.04% VSS | 4.22% VDD, VSS within 3% |
-| clock insertion delay at SS | <= 350 ps | 345.5 ps | 342.3 ps |
-| clock skew SS / TT / FF | <= 80 ps | 83.7 / 84.8 / 87.3 ps | 96.7 / 88.5 / 84.5 ps |
-| clock-pin slew at TT | <= 60 ps | 66.2 ps, 1 pin | 71.6 ps, 12 pins |
-| cells, buffers | | 79,031, 10,602 | 74,108, 5,972 |
-| SLVT share | <= 32% | 18.6% | 20.1% |
-| router markers | 0 | 0 | 3 (clk pin) |
+The legend beside the picture names each unit's colour; the SRAM macros are
+drawn in their unit's colour, and grey cells are fill, taps, the clock tree
+and top-level logic (`scripts/layout_picture.tcl`, run `release_2`).
 
 ## Status
 
-The design is not signed off. Run `release_1` built the routed, filled GDS
-from a clean checkout and ran every sign-off check to a verdict. A second
-full run on the same build, with `--record`, wrote `runs/signoff.csv`
-(`runs/signoff/release_1_record.txt`): 24 checks pass, and slack, ir, clocks
-and rtl are open on their pending rows. It printed `SIGNOFF FAIL` only on the
-pending row for the record itself, which that run made obsolete and which is
-now removed. DRC, LVS, routing, antenna, grid, macros, placement,
-equivalence, gate-level simulation, crossings, structure, electrical,
-power, coverage and mutants pass. Open, each with a row in `signoff/pending`:
+**Not signed off; no release has been made.** Three full runs have been
+made. `release_1` (commit ec58b3f) built the routed, filled GDS from an empty
+build folder and went through every sign-off check; `release_2` (commit
+60cc217) fixed setup and most of the IR drop and went through a partial
+sign-off; `release_3` (commit e6bd509) brought the fixes for the ring-channel
+IR drop and the clock tree and reached the global route, and its detailed
+route was stopped when a routing rule given to the clock spines left markers
+that did not clear (`runs/records/release_3.rst`). Run `release_4` (commit
+fd5190d and later, the spines back on the default rule) is the next build.
+The figures below name their run; nothing after ab7d08b touches the RTL.
 
-- hold at FF on a few scan links (release_2: setup is met); the ECO stage
-  (`make eco`, `flow/tcl/eco.tcl`) repairs on extracted parasitics and
-  reroutes the touched nets, and took release_1's worst paths to +22.9 ps of
-  setup and +5.0 ps of hold before its reroute, which has not run yet;
-- static IR drop: 4.22% on VDD in release_2 against 3%, worst in the K ring's
-  macro channel, where the core grid stops at the macros' halos;
-- clock skew (84 to 97 ps against 80) and clock-pin slew at TT (up to 71.6 ps
-  against 60): the tree is balanced on the stages' estimate of the clock
-  wires, which differs from the routed wires by tens of ps;
-- sign-off's `rtl` comparison: synthesis reshaped register arrays and recoded
-  the walker's state machines, so register names pointed at other contents.
-  Commit ab7d08b keeps the RTL's registers (all proved on the synthesized
-  netlist), but no routed run has been made from it.
+| target | limit | best measured | run, source |
+|---|---|---|---|
+| setup at SS, func and shift | slack >= 0 | +40.5 ps, extracted | release_2, sign-off `slack` (`runs/signoff/release_2.txt`) |
+| hold at FF, SS, TT | slack >= 0 | -1.6 ps at FF on one scan link (release_1); -6.6 ps on two (release_2) | sign-off `slack`; open |
+| scan shift at 200 MHz | slack >= 0 | setup +1,243 ps; the shift SDC holds the resets since release_2 | release_1, sign-off `slack` |
+| clock insertion delay, SS | <= 350 ps (plan 300) | 342.3 ps extracted; 345.5 ps on global routes | release_2 (`runs/flow/release_2_clock_tree.txt`); release_3 |
+| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 83.7 / 84.8 / 87.3 ps extracted; 59.1 ps at SS on global routes after the clock balance | release_1 (`runs/flow/release_1_clock_tree.txt`); release_3 (`runs/flow/release_3_global_route_clock_balance.txt`); open |
+| clock-pin slew at TT | <= 60 ps | 66.2 ps on one pin | release_1, sign-off `clocks`; open |
+| SLVT share of cells | <= 32% | 20.1% | release_2 (`runs/flow/release_2_vt_mix.txt`) |
+| starting utilization | 46% | 45.7% (outline 277.2 x 207.9 um, 4:3) | floorplan stage (`runs/flow/floorplan.txt`) |
+| die area | <= 57,700 um2 | 57,613 um2 | release_1, sign-off figure `die_area_um2` |
+| global-route overflow | 0 | 0 | release_1, release_2, release_3 |
+| detailed route, DRC, LVS | clean | 0 router markers, DRC clean outside the kit's stock rules, LVS clean | release_1, sign-off `routing`, `drc`, `lvs` |
+| static IR drop per rail | <= 3% | 4.22% VDD, 2.96% VSS (release_2); 2.59% / 2.37% with the ring-channel straps put into release_2's layout | sign-off `ir`; the second figure from the project's trial, not sign-off; open |
+| ring read paths, SS | one cycle, no exception | +464.2 ps worst over the eight banks; no exception touches them | release_2's database, `scripts/report_ring_reads.tcl` |
+| interior query cube at width 32 | <= 14,500 cycles | 13,824 (27,648 at width 16) | sign-off goal `cube_cycles_at_width_32` |
+| handoff, last K word to P at the PV array | <= 17 cycles | 13 | sign-off goal `bench_handoff_cycles` |
+| bit-exact against the model | all beats | 9 of 9 bench runs pass on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
+| coverage, mutants | 90% lines and branches, 85% of mutants | 99.9% lines, 99.2% branches; 30 of 30 mutants and 20 of 20 control mutants caught | sign-off `coverage`, `mutants` (working tree after b472e78) |
+| cells | about 50,000 (bar 100,000) | 72,870 synthesized (release_1, sign-off `size`); 74,108 placed and routed | release_2 (`runs/flow/release_2_utilization.txt`) |
+| equivalence, rtl comparison | final = synthesized = RTL | equivalence passes (release_1); the rtl comparison proves every register of the synthesized netlist of ab7d08b, not yet on a routed one | sign-off `equiv`, `rtl`; open |
 
-The RTL is frozen at commit ab7d08b (`doc/plan.rst`). Commits after
-60cc217 change synthesis (ab7d08b) and the clock trunk's rule at the pin
-(5ffd255), so `make final` at the head of the repository builds a design
-that has not been routed yet; the figures above come from the runs named.
+What is closed: the function (bench, coverage, mutants, bit-exact results at
+both widths), the goals of throughput, handoff latency and area, the outline
+and utilization, global routing without overflow, a detailed route, DRC and
+LVS clean (release_1), setup (release_2), the ring read paths, and the
+project's own checks and views (below). What is open, each with a row in
+`signoff/pending`:
+
+- hold at FF on a few scan links: the ECO stage (`make eco`) repairs on
+  extracted parasitics and reroutes the touched nets; it has not yet run on a
+  routed build;
+- static IR drop: the ring channels were fed by one M5 pair at their edge;
+  commit 539aed9 puts a pair on each channel's centre line (2.59% on VDD in
+  the trial above, at the earlier, larger macro power); not yet judged by
+  sign-off on a build;
+- clock skew and clock-pin slew: the tree is now balanced on the global
+  routes and again on the extracted wires in the ECO stage, and each SRAM
+  has a leaf buffer of its own (release_2's slow leaf drove a 25 fF macro
+  pin); not yet judged on a routed build;
+- the rtl comparison on a routed netlist of ab7d08b or later;
+- the committed views (`views/`) come from release_2's database and are to be
+  committed again from the build that sign-off judges.
+
+The release run (a clean clone, `make signoff`, then `signoff run
+signoff/seguidilla_attn.toml --release`) has not been made, since the open
+items above would fail it.
+
+## Project checks and views
+
+`make project-checks` judges the project's own reports against the
+specification's limits: `clk` insertion delay at most 350 ps and skew at most
+80 ps (flops and macros together, each sink's active edge) at SS, TT and FF
+from `final_clock_tree.txt`, SLVT at most 32% of cells from `final_vt_mix.txt`,
+and starting utilization 46% +/- 0.5 point (the core is rounded up to whole
+rows and sites, which lowers the share by at most 0.32 point) from the
+floorplan stage's `floorplan.txt`. `scripts/check_limits.py` fails on a missed
+limit and on any report it cannot read; `make check-test` (part of `make ci`)
+runs its tests in `tests/checks`. On release_2's excerpts it fails the skew at
+all three corners (96.7 / 88.5 / 84.5 ps). `make ring-reads` reports the
+worst setup slack of each ring bank's read path and fails if an exception of
+either SDC touches one. `make signoff` runs both after `signoff run`.
+
+`make views` builds the hand-off views from the final database (GDS, LEF
+abstract with the M8 and M9 supply pins, netlist, SPEF at SS and FF, Liberty
+at SS and FF each in a session of its own, SDC for func and shift);
+`make views-check` reads them as integration would. `make report RUN=NAME`
+writes `doc/report.rst` from a release run's outputs.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
 the model's tests, `signoff run` on lock, design, bench, coverage and mutants,
-the bench at width 32, the four-state reset check, and the flow through
-placement with `signoff run --early` on the placed database.
+the bench at width 32, the four-state reset check, the flow through
+placement with `signoff run --early` on the placed database, and the tests of
+the project's checks, report generator and view checks (`tests/checks`,
+`tests/report`, `tests/views`).
 
 | target | what it does |
 |---|---|
@@ -110,7 +117,12 @@ placement with `signoff run --early` on the placed database.
 | `make synth floorplan place cts route eco final` | the flow stages, each writing its own database; `final` is the filled GDS |
 | `make flow-final-reports` | utilization, Vt mix, timing and clock tree of the final database |
 | `make views` | hand-off views: GDS, LEF abstract, SS and FF Liberty, netlist, SPEF, SDC |
-| `make signoff` | the full flow, the scan flush and `signoff run` in full |
+| `make eco` | the ECO passes on the routed database: clock balance and timing repair on extracted parasitics, reroute of the touched nets |
+| `make signoff` | the full flow, the scan flush, the views, `signoff run` in full (`SIGNOFF_FLAGS=--record` to record), then the project's checks |
+| `make project-checks` | insertion delay, skew, SLVT share and utilization against their limits |
+| `make ring-reads` | worst setup slack of each ring bank's read path; fails if an exception touches one |
+| `make views-check` | reads the views as integration would |
+| `make report RUN=NAME` | writes `doc/report.rst` from a release run's outputs |
 | `make scan-flush` | traces the scan chains and shifts a pattern through them |
 | `make flow-early` | `signoff run --early` on the placed database |
 
