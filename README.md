@@ -25,8 +25,14 @@ sign-off; `release_3` (commit e6bd509) brought the fixes for the ring-channel
 IR drop and the clock tree and reached the global route, and its detailed
 route was stopped when a routing rule given to the clock spines left markers
 that did not clear (`runs/records/release_3.rst`). Run `release_4` (commit
-fd5190d and later, the spines back on the default rule) is the next build.
-The figures below name their run; nothing after ab7d08b touches the RTL.
+fd5190d, the spines back on the default rule) met timing at global route
+(setup +37.1 ps at SS, hold +6.9 ps at FF) and reads the sinks of `clk` from
+298.3 to 359.7 ps at SS on global routes after the clock balance (61.4 ps of
+skew, but an insertion delay over 350 ps on that estimate: the gated trees of
+the softmax, normalizer, walker and QK units sit at 355 to 360 ps;
+`runs/flow/release_4_global_route_clock_balance.txt`); its detailed route is
+the next step. The figures below name their run; nothing after ab7d08b
+touches the RTL.
 
 | target | limit | best measured | run, source |
 |---|---|---|---|
