@@ -13,4 +13,4 @@ release_1,2026-12-20 09:17,ec58b3f,16,sign-off (full),-28.3,-855.7,-1.6 (func FF
 release_2,2026-12-20 13:02,60cc217,16,detailed route (3 markers); partial sign-off,met,0,-6.6 (func FF),0,"3 (router, clk pin)",74108,10859,"setup met; IR 4.22% VDD; skew 96.7 ps at SS; the trunk rule on the clk pin left 3 markers, fixed in 5ffd255"
 dev_1,2026-12-20 15:45,539aed9 (working tree),16,clock tree (trial),,,,,,,,"late-leaf hoisting moved 28 leaves onto spine inputs; latest sink 436 ps on the tree stage's estimate (368 without); hoisting dropped in 6587951"
 release_3,2026-12-20 16:37,e6bd509,16,detailed route (stopped),39.9 (global route),0,6.3 (global route FF),0,"396 after 8 passes, 390 of them Rect Only on M4/M5",74522,10916,"clock balance at global route 66.7 to 59.1 ps at SS; the spine nets' double-width rule left Rect Only markers; route stopped, rule removed in 9c276d8"
-release_4,2026-12-20 19:40,fd5190d,16,global route,37.1 (global route),0,6.9 (global route FF),0,,,,"spines on the default rule; clock balance at global route 68.3 to 61.4 ps at SS, latest sink 359.7 ps (gated trees of softmax, normalizer, walker, QK at 355 to 360 ps); detailed route started"
+release_4,2026-12-20 19:40,fd5190d,16,detailed route (stopped),37.1 (global route),0,6.9 (global route FF),0,"6 Rect Only on M5 from the 8th to the 18th pass",,,"spines on the default rule; clock balance at global route 68.3 to 61.4 ps at SS, latest sink 359.7 ps (gated trees); route stopped; markers most likely on the trunk's wide rule at the roots"

@@ -30,9 +30,14 @@ fd5190d, the spines back on the default rule) met timing at global route
 298.3 to 359.7 ps at SS on global routes after the clock balance (61.4 ps of
 skew, but an insertion delay over 350 ps on that estimate: the gated trees of
 the softmax, normalizer, walker and QK units sit at 355 to 360 ps;
-`runs/flow/release_4_global_route_clock_balance.txt`); its detailed route is
-the next step. The figures below name their run; nothing after ab7d08b
-touches the RTL.
+`runs/flow/release_4_global_route_clock_balance.txt`). Its detailed route
+reached six Rect Only markers on M5 at the eighth pass and kept them through
+the eighteenth, where it was stopped; the only wide rule left is the clock
+trunk's (`runs/records/release_4.rst`). The next run narrows that rule to the
+trunk's long wires on M6 and M7, places each clock gate at the centre of its
+leaves, and keeps the softmax unit in one region, whose three placement
+clusters make its gated tree the slowest. The figures below name their run;
+nothing after ab7d08b touches the RTL.
 
 | target | limit | best measured | run, source |
 |---|---|---|---|
