@@ -39,8 +39,13 @@ The clock gate sits where global placement put it, next to its enable
 register at the unit's central cluster, 73 um from the tree's root, and its
 root net runs another 76 um to the unit's north-west cluster (38 and 26 ps of
 wire). Placing each clock gate and its root buffer at the centre of its
-leaves, and keeping the softmax unit in one region (see release_3's
-findings), are the causes to work on; the ECO stage's removal of the tree
+leaves was tried after this run on its placed database (trial_gate_centre in
+``runs/runs.csv``): the gated trees came 10 to 21 ps earlier on the tree
+stage's estimate, but the free tree's root, moved as well, came later, the
+tree stage delayed the gated trees to meet it, and the latest sink on global
+routes read 369.7 ps, so the change was not taken. Keeping the softmax unit
+in one region (see release_3's findings) and moving only the gates remain
+to be tried; the ECO stage's removal of the tree
 stage's delay buffers (normalizer, walker) takes those two trees to about
 330 ps but leaves the softmax and QK trees at 355 to 358 ps on this
 estimate. Whether extraction reads lower than the global-route estimate is

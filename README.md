@@ -34,9 +34,12 @@ the softmax, normalizer, walker and QK units sit at 355 to 360 ps;
 reached six Rect Only markers on M5 at the eighth pass and kept them through
 the eighteenth, where it was stopped; the only wide rule left is the clock
 trunk's (`runs/records/release_4.rst`). The next run narrows that rule to the
-trunk's long wires on M6 and M7, places each clock gate at the centre of its
-leaves, and keeps the softmax unit in one region, whose three placement
-clusters make its gated tree the slowest. The figures below name their run;
+trunk's long wires on M6 and M7 and works on the insertion delay: a trial
+that moved each clock gate and tree root to the centre of its leaves read
+369.7 ps on global routes, later than release_4, because the free tree's
+latest path grew and the tree stage then delayed the gated trees to meet it
+(`runs/runs.csv`, trial_gate_centre); the softmax unit's three placement
+clusters, which make its gated tree long, are the other cause. The figures below name their run;
 nothing after ab7d08b touches the RTL.
 
 | target | limit | best measured | run, source |
