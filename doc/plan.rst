@@ -1263,11 +1263,23 @@ buffer. Below the trunk, CTS builds leaf clusters of up to 30 sinks within
 gates. The builder's upper levels spend a buffer on every halving of a region,
 so they are replaced: the leaf buffers are cut into at most four parts per
 level, each driven by a BUFx24 at its centre, until a part holds at most 16
-leaf buffers. Each clock gate takes its clock one level higher, and early
-leaves get a buffer in front of their sinks, so that the trees arrive
-together at SS. The SRAM clock pins are on the leaf nets of their own input
+leaf buffers.
+
+The five clock gates sit at the tap, beside one BUFx24 that feeds only them,
+and each gate drives a single wire to its tree's root buffer at the centre of
+that tree's leaf buffers. A gated tree then has as many stages below the tap
+as the free tree (gate, root, spine and leaf against root, two spines and
+leaf). The gate is the kit's strongest, ICGx8DC in SLVT, because that wire is
+up to 150 um long. Gated trees that come early get delay buffers ahead of
+their gate, and early leaves get a buffer in front of their sinks, so that
+the trees arrive together at SS. Each SRAM clock pin has a BUFx12f of its
+own beside the pin, driven from the same net as the leaf buffer of its input
 registers. The scan chains are then reordered by clock leaf, which leaves
 fewer links between flops of different leaves and so fewer hold buffers.
+
+After global routing, and again on extracted wires in the ECO stage, the
+early leaves are delayed so that every sink falls within 60 ps of the latest
+one. The latest sink never moves, so this never adds insertion delay.
 
 The targets are 300 ps of insertion delay and 60 ps of skew, against limits
 of 350 ps and 80 ps. The stages estimate every clock wire at M5's resistance,

@@ -316,6 +316,103 @@ proc has_gate { net } {
   return 0
 }
 
+# Clock gates
+# The builder feeds the gates through a top tree of its own (run release_4: its root at the
+# centre drove five gates across the die through 300 um of wire, 35 to 38 ps to each gate,
+# then the gate and the gated tree's root buffer). The gates now sit beside that root at the
+# tap and take its output directly, and each gate drives one wire to its tree's root buffer,
+# which moves to the centre of its leaf buffers. That wire is the gate's whole load, so the
+# gate is the kit's strongest (ICGx8DC, SLVT). The top tree's levels go.
+proc reaches_sink { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [is_flop $inst] || [$master isBlock] || [string match ICG* [$master getName]] } {
+      return 1
+    }
+    set output [$inst findITerm Y]
+    if { $output ne "NULL" && [$output getNet] ne "NULL" && [reaches_sink [$output getNet]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A buffer and every cell below it, dummy loads included; returns the count
+proc remove_tree { inst } {
+  set output [$inst findITerm Y]
+  set net [expr { $output eq "NULL" ? "NULL" : [$output getNet] }]
+  odb::dbInst_destroy $inst
+  if { $net eq "NULL" } {
+    return 1
+  }
+  set count 1
+  foreach iterm [$net getITerms] {
+    incr count [remove_tree [$iterm getInst]]
+  }
+  odb::dbNet_destroy $net
+  return $count
+}
+
+set gate_root ""
+foreach inst $roots {
+  if { [has_gate [[$inst findITerm Y] getNet]] } {
+    set gate_root $inst
+  }
+}
+if { $gate_root eq "" } {
+  error "cts: no root on the tap feeds the clock gates"
+}
+set gate_net [[$gate_root findITerm Y] getNet]
+$gate_root setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
+
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set gate_row 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $gate_net
+  $inst swapMaster $gate_master
+  $inst setLocation [ord::microns_to_dbu [expr { $tap_x + 3.0 }]] \
+    [ord::microns_to_dbu [expr { $tap_y - 1.0 + 0.54 * $gate_row }]]
+  incr gate_row
+
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not [$gated_net getITerms] [$inst findITerm GCLK]]
+  if { [llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]] } {
+    error "cts: clock gate [$inst getName] does not drive one root buffer"
+  }
+  set root [[lindex $loads 0] getInst]
+  set leaves {}
+  set levels {}
+  collect_levels [[$root findITerm Y] getNet]
+  set xs [lmap item $leaves { lindex $item 1 }]
+  set ys [lmap item $leaves { lindex $item 2 }]
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  $root setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  puts [format "cts: %s beside %s, its root %s at (%.1f, %.1f), the centre of %d leaf buffers" \
+    [$inst getName] [$gate_root getName] [$root getName] $x $y [llength $leaves]]
+}
+
+set removed 0
+foreach iterm [$gate_net getITerms] {
+  if { [$iterm isOutputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    continue
+  }
+  set output [[$iterm getInst] findITerm Y]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || ![reaches_sink [$output getNet]] } {
+    incr removed [remove_tree [$iterm getInst]]
+  }
+}
+puts "cts: $removed cells of the top tree removed"
+
 set spine_count 0
 set tree_roots {}
 foreach net [$block getNets] {
@@ -359,25 +456,6 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-
-# Clock gates
-# The builder feeds the clock gates through a level of its top tree; each gate takes the
-# clock from that tree's root net instead, one stage earlier.
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set input [$inst findITerm CLK]
-  for { set depth 0 } { $depth < 8 } { incr depth } {
-    set driver [net_driver [$input getNet]]
-    if { $driver eq "" || ![is_repeater [$driver getInst]] || [lsearch -exact $roots [$driver getInst]] >= 0 } {
-      break
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $upper
-  }
-}
 
 # Buffers of the top tree and the builder's delay buffers left without loads
 set changed 1
@@ -478,6 +556,11 @@ estimate_parasitics -placement
 # at the step seen in the first round. The latest sink does not move.
 set delay_buffer BUFx2_ASAP7_75t_L
 set step 25.0
+# The rounds aim this far below the latest sink. The estimate prices every clock wire at M5's
+# resistance, so a wire-bound tree reads later here than on its routes, more than a tree whose
+# delay is in buffer cells: on the placement of run release_4 the free tree read about 18 ps less
+# on its global routes than here, the two trees delayed here about 9 ps less.
+set estimate_margin 10.0
 set added [dict create]
 set first_means [dict create]
 for { set round 0 } { $round < 3 } { incr round } {
@@ -491,7 +574,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
   }
   if { $round == 0 } {
-    set target [tcl::mathfunc::max {*}[dict values $highs]]
+    set target [expr { [tcl::mathfunc::max {*}[dict values $highs]] - $estimate_margin }]
   }
   set inserted 0
   foreach input $tree_inputs {

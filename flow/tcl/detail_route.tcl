@@ -16,8 +16,57 @@ set_thread_count 12
 set_routing_layers -signal M2-M7 -clock M4-M7
 set violations_file [flow_report_file detail_route_violations.rpt]
 file delete -force $violations_file
-tee -variable router_log [list detailed_route -or_seed 17 -output_drc $violations_file -verbose 1]
+
+# The router gets 30 passes: in run release_4 it held six markers from its eighth pass to its
+# eighteenth. Nets named in the markers left after that lose any wide rule and their wires, and
+# are routed again, twice at most; the summary lists them.
+set route_command [list detailed_route -or_seed 17 -droute_end_iter 30 -output_drc $violations_file -verbose 1]
+tee -variable router_log $route_command
 set violations [detailed_route_num_drvs]
+
+# Signal and clock nets named as sources in the router's marker report
+proc marker_nets { file_name } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set in [open $file_name r]
+  foreach line [split [read $in] "\n"] {
+    if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source $sources {
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $in
+  return [dict values $nets]
+}
+
+# The first route is kept on disk before any reroute.
+flow_save
+set rerouted {}
+for { set round 0 } { $round < 2 && $violations > 0 } { incr round } {
+  set nets [marker_nets $violations_file]
+  if { [llength $nets] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    lappend rerouted [format "round %d: %s (rule %s)" $round [$net getName] \
+      [expr { [$net getNonDefaultRule] eq "NULL" ? "default" : [[$net getNonDefaultRule] getName] }]]
+    $net setNonDefaultRule NULL
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  tee -variable router_log $route_command
+  set violations [detailed_route_num_drvs]
+}
 
 # The database is written before any check, so that a failed check keeps the routing for a look.
 flow_save
@@ -27,6 +76,9 @@ set summary [flow_report_file detail_route.txt]
 set out [open $summary w]
 puts $out "database [file tail $::env(FLOW_IN)]"
 puts $out "violations $violations"
+foreach line $rerouted {
+  puts $out "rerouted without its rule, $line"
+}
 # The router prints its totals after every iteration; the last ones stand.
 set totals {}
 foreach line [split $router_log "\n"] {
