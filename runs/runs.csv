@@ -15,3 +15,4 @@ dev_1,2026-12-20 15:45,539aed9 (working tree),16,clock tree (trial),,,,,,,,"late
 release_3,2026-12-20 16:37,e6bd509,16,detailed route (stopped),39.9 (global route),0,6.3 (global route FF),0,"396 after 8 passes, 390 of them Rect Only on M4/M5",74522,10916,"clock balance at global route 66.7 to 59.1 ps at SS; the spine nets' double-width rule left Rect Only markers; route stopped, rule removed in 9c276d8"
 release_4,2026-12-20 19:40,fd5190d,16,detailed route (stopped),37.1 (global route),0,6.9 (global route FF),0,"6 Rect Only on M5 from the 8th to the 18th pass",,,"spines on the default rule; clock balance at global route 68.3 to 61.4 ps at SS, latest sink 359.7 ps (gated trees); route stopped; markers most likely on the trunk's wide rule at the roots"
 trial_gate_centre,2026-12-20 21:05,f339933 (working tree),16,global route (scratch),35.1 (global route),0,6.0 (global route FF),0,,,,"clock gates and tree roots moved to the centre of their leaves: gated trees 10 to 21 ps faster on the tree stage estimate, but the free tree later and the gated trees delayed to meet it; latest sink 369.7 ps at SS on global routes against 359.7 in release_4; not taken"
+trial_gate_tap,2026-12-20 22:40,ba0c851 (working tree; delay rounds without the 10 ps margin),16,global route (scratch),35.2 (global route),0,10.0 (global route FF),0,,,,"clock gates beside their own root at the tap, ICGx8DC SLVT, gated roots at the centre of their leaves: gate inputs 160 to 183 ps on global routes (release_4: 163 to 220), latest sink 353.0 ps at SS against 359.7; the latest sinks are now free-tree leaves that the tree stage's leaf trim delayed on its estimate; taken into release_5"
