@@ -150,8 +150,23 @@ if { $clock_buffers == 0 && $removed_delays == 0 && [sta::worst_slack -max] >= 0
 # Buffers are only added, never removed, so that every net whose pins change belongs to a new,
 # resized or moved cell. Nets that keep their wires keep their extracted parasitics here.
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -skip_buffer_removal
+
+# Only new and resized cells move: every other placed cell is locked while the placer runs, so
+# that no routed cell moves under its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Touched nets lose their wires and are routed again.
@@ -188,8 +203,40 @@ puts $out "cells new, resized or moved: $changed; nets rerouted: [dict size $tou
 close $out
 
 # Same seed and thread count as the detailed-route stage
+# The router can stop on a pin that has lost its access points (DRT-1231 in run release_5,
+# on a cell that the ECO did not touch). The nets of that pin's cell then lose their wires
+# too, and the route runs again, three times at most.
 set_thread_count 12
-detailed_route -or_seed 17 -verbose 1
+set route_log [file join $::env(TMPDIR) seguidilla_attn_eco_route_[pid].log]
+for { set attempt 0 } { 1 } { incr attempt } {
+  if { ![catch { tee -file $route_log [list detailed_route -or_seed 17 -verbose 1] } message] } {
+    break
+  }
+  set in [open $route_log r]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
+  close $in
+  if { $attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+    error $message
+  }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      error "eco: no cell for the pin $pin that the router named"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set out [open $summary a]
+    puts $out "route attempt $attempt: no access point on $pin; the nets of [$inst getName] are routed again"
+    close $out
+  }
+  global_route -end_incremental
+}
+file delete $route_log
 set violations [detailed_route_num_drvs]
 flow_save
 
