@@ -134,7 +134,7 @@ timing`_). The release's mean arrival at each corner is in ``doc/report.rst``
 their comment (see `Views`_).
 
 ``flow/tcl/cts.tcl`` builds a trunk of SLVT BUFx24 repeaters with double
-width and spacing from the ``clk`` pin east along the south strip and north
+spacing from the ``clk`` pin east along the south strip and north
 to the centre of the logic. Below it, leaf clusters of up to 30 sinks within
 80 um are driven by SLVT clock buffers, with one tree behind each clock gate,
 and the tree is balanced at SS. Each macro takes its clock from the branch

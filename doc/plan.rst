@@ -1255,11 +1255,13 @@ Clock tree
 ----------
 
 ``clk`` enters at the southwest corner. A trunk of SLVT BUFx24 repeaters
-with a non-default rule of double width and spacing runs about 110 um east
-along the south strip and then north to the centre of the logic, where the
-roots of the tree sit. The trunk's northward leg moves to the side of the query
-buffer. Below the trunk, CTS builds leaf clusters of up to 30 sinks within
-80 um with SLVT clock buffers and one tree behind each of the five clock
+with a non-default rule of double spacing runs about 110 um east along the
+south strip and then north to the centre of the logic, where the roots of
+the tree sit. The trunk's northward leg moves to the side of the query
+buffer. The trunk keeps the default width, because the kit's deck allows no
+M4 to M7 wire whose width is an even multiple of the minimum. Below the
+trunk, CTS builds leaf clusters of up to 30 sinks within 80 um with SLVT
+clock buffers and one tree behind each of the five clock
 gates. The builder's upper levels spend a buffer on every halving of a region,
 so they are replaced: the leaf buffers are cut into at most four parts per
 level, each driven by a BUFx24 at its centre, until a part holds at most 16

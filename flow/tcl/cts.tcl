@@ -199,10 +199,12 @@ foreach inst $roots {
   puts "cts: root [[$next getInst] getName] on the tap"
 }
 
-# Trunk wires: double width and spacing
-# The 1 um from the pin to the first repeater keeps the default rule: a double-width M4 wire on
-# the pin left three minimum-shape markers that the router could not clear (run release_2).
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Trunk wires: double spacing
+# M4 to M7 allow no wire whose width is an even multiple of the minimum (M4.W.3 to M7.W.3 of the
+# kit's deck): the double width that the trunk had until run release_5 left two such markers at
+# a trunk wire's end by the free tree's root. The rule keeps the double spacing only.
+# The 1 um from the pin to the first repeater keeps the default rule.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
