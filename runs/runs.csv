@@ -16,3 +16,4 @@ release_3,2026-12-20 16:37,e6bd509,16,detailed route (stopped),39.9 (global rout
 release_4,2026-12-20 19:40,fd5190d,16,detailed route (stopped),37.1 (global route),0,6.9 (global route FF),0,"6 Rect Only on M5 from the 8th to the 18th pass",,,"spines on the default rule; clock balance at global route 68.3 to 61.4 ps at SS, latest sink 359.7 ps (gated trees); route stopped; markers most likely on the trunk's wide rule at the roots"
 trial_gate_centre,2026-12-20 21:05,f339933 (working tree),16,global route (scratch),35.1 (global route),0,6.0 (global route FF),0,,,,"clock gates and tree roots moved to the centre of their leaves: gated trees 10 to 21 ps faster on the tree stage estimate, but the free tree later and the gated trees delayed to meet it; latest sink 369.7 ps at SS on global routes against 359.7 in release_4; not taken"
 trial_gate_tap,2026-12-20 22:40,ba0c851 (working tree; delay rounds without the 10 ps margin),16,global route (scratch),35.2 (global route),0,10.0 (global route FF),0,,,,"clock gates beside their own root at the tap, ICGx8DC SLVT, gated roots at the centre of their leaves: gate inputs 160 to 183 ps on global routes (release_4: 163 to 220), latest sink 353.0 ps at SS against 359.7; the latest sinks are now free-tree leaves that the tree stage's leaf trim delayed on its estimate; taken into release_5"
+release_5,2026-12-20 22:06,fc526d2 to placement; ba0c851 from the clock tree,16,detailed route; ECO stopped (DRT-1231); finish and sign-off on the detailed-route database,+39.0 (extracted; sign-off met in every mode and corner),0,-2.9 (sign-off FF; one scan link),0,"0 router markers after 14 passes; sign-off drc: 2 markers (6 and 4 on seeds 1 and 2), all M4.W.3/M5.W.3 on the trunk's double-width wires",74399,10927,"clock gates at the tap; insertion 328.6 ps and skew 68.2 ps at SS extracted; every sign-off check passes except slack (one hold miss), power and ir (the command refuses the locked macro power below zero) and drc as stated; the ECO stage stopped twice on a pin without access points"

@@ -5,86 +5,78 @@ diffusion-transformer accelerator. Each query cube of 2x2x4 tokens (head
 dimension 64, FP8 E4M3 inputs) attends to the 3x3x3 key cubes around it with
 an online softmax, and the engine returns BF16 rows bit-exact against the
 reference model in `model/`. It is hardened in ASAP7 at 1.125 GHz (889 ps at
-SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 72,900
-synthesized cells (74,000 to 79,000 placed and routed) at the shipped array
-width of 16 products per cycle.
+SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 73,100
+synthesized cells (74,399 placed and routed in run `release_5`) at the
+shipped array width of 16 products per cycle.
 
-![Routed design of run release_2, cells coloured by unit, with the legend](runs/flow/release_2_final_small.png)
+![Routed design of run release_5, cells coloured by unit, with the legend](runs/flow/release_5_final_small.png)
 
 The legend beside the picture names each unit's colour; the SRAM macros are
 drawn in their unit's colour, and grey cells are fill, taps, the clock tree
-and top-level logic (`scripts/layout_picture.tcl`, run `release_2`).
+and top-level logic (`scripts/layout_picture.tcl`, run `release_5`).
 
 ## Status
 
-**Not signed off; no release has been made.** Three full runs have been
-made. `release_1` (commit ec58b3f) built the routed, filled GDS from an empty
-build folder and went through every sign-off check; `release_2` (commit
-60cc217) fixed setup and most of the IR drop and went through a partial
-sign-off; `release_3` (commit e6bd509) brought the fixes for the ring-channel
-IR drop and the clock tree and reached the global route, and its detailed
-route was stopped when a routing rule given to the clock spines left markers
-that did not clear (`runs/records/release_3.rst`). Run `release_4` (commit
-fd5190d, the spines back on the default rule) met timing at global route
-(setup +37.1 ps at SS, hold +6.9 ps at FF) and reads the sinks of `clk` from
-298.3 to 359.7 ps at SS on global routes after the clock balance (61.4 ps of
-skew, but an insertion delay over 350 ps on that estimate: the gated trees of
-the softmax, normalizer, walker and QK units sit at 355 to 360 ps;
-`runs/flow/release_4_global_route_clock_balance.txt`). Its detailed route
-reached six Rect Only markers on M5 at the eighth pass and kept them through
-the eighteenth, where it was stopped; the only wide rule left is the clock
-trunk's (`runs/records/release_4.rst`). The next run narrows that rule to the
-trunk's long wires on M6 and M7 and works on the insertion delay: a trial
-that moved each clock gate and tree root to the centre of its leaves read
-369.7 ps on global routes, later than release_4, because the free tree's
-latest path grew and the tree stage then delayed the gated trees to meet it
-(`runs/runs.csv`, trial_gate_centre); the softmax unit's three placement
-clusters, which make its gated tree long, are the other cause. The figures below name their run;
-nothing after ab7d08b touches the RTL.
+**Not signed off; no release has been made.** The latest build is run
+`release_5`: synthesis through placement on commit fc526d2 and the clock
+tree onwards on ba0c851, from an empty build folder. Its detailed route
+converged to no marker, but its ECO stage stopped twice on a router error
+(DRT-1231, a pin without access points), so the finish stage was run on its
+own on the detailed route's database and `signoff run` judged that: every
+check passes except `slack` (one scan link misses hold by 2.9 ps at FF and
+0.8 ps at TT), `power` and `ir`, which the command stops on the locked macro
+power (below), and `drc`, whose only markers (2 on the default windows, 6
+and 4 on seeds 1 and 2) are width markers on the clock trunk's double-width
+wires (`runs/records/release_5.rst`, `runs/signoff/release_5*.txt`). Commit
+7555bf6, after the run, gives the trunk double spacing only. The judged
+database is not what `make final` builds at the head, which goes through the
+ECO stages and the new trunk rule. The figures below come
+from release_5 unless another run is named; nothing after ab7d08b touches the
+RTL.
 
-| target | limit | best measured | run, source |
+| target | limit | measured | run, source |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 | +40.5 ps, extracted | release_2, sign-off `slack` (`runs/signoff/release_2.txt`) |
-| hold at FF, SS, TT | slack >= 0 | -1.6 ps at FF on one scan link (release_1); -6.6 ps on two (release_2) | sign-off `slack`; open |
-| scan shift at 200 MHz | slack >= 0 | setup +1,243 ps; the shift SDC holds the resets since release_2 | release_1, sign-off `slack` |
-| clock insertion delay, SS | <= 350 ps (plan 300) | 342.3 ps extracted; 345.5 ps on global routes | release_2 (`runs/flow/release_2_clock_tree.txt`); release_3 |
-| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 83.7 / 84.8 / 87.3 ps extracted; 59.1 ps at SS on global routes after the clock balance | release_1 (`runs/flow/release_1_clock_tree.txt`); release_3 (`runs/flow/release_3_global_route_clock_balance.txt`); open |
-| clock-pin slew at TT | <= 60 ps | 66.2 ps on one pin | release_1, sign-off `clocks`; open |
-| SLVT share of cells | <= 32% | 20.1% | release_2 (`runs/flow/release_2_vt_mix.txt`) |
-| starting utilization | 46% | 45.7% (outline 277.2 x 207.9 um, 4:3) | floorplan stage (`runs/flow/floorplan.txt`) |
-| die area | <= 57,700 um2 | 57,613 um2 | release_1, sign-off figure `die_area_um2` |
-| global-route overflow | 0 | 0 | release_1, release_2, release_3 |
-| detailed route, DRC, LVS | clean | 0 router markers, DRC clean outside the kit's stock rules, LVS clean | release_1, sign-off `routing`, `drc`, `lvs` |
-| static IR drop per rail | <= 3% | 4.22% VDD, 2.96% VSS (release_2); 2.59% / 2.37% with the ring-channel straps put into release_2's layout | sign-off `ir`; the second figure from the project's trial, not sign-off; open |
-| ring read paths, SS | one cycle, no exception | +464.2 ps worst over the eight banks; no exception touches them | release_2's database, `scripts/report_ring_reads.tcl` |
-| interior query cube at width 32 | <= 14,500 cycles | 13,824 (27,648 at width 16) | sign-off goal `cube_cycles_at_width_32` |
+| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +39.0 ps worst, at SS | release_5, sign-off `slack`; `runs/flow/release_5_timing.txt` |
+| hold at FF, SS, TT, func and shift | slack >= 0 | -2.9 ps at FF and -0.8 ps at TT on one scan link | release_5, sign-off `slack`; open |
+| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 328.6 / 270.8 / 243.4 ps, extracted | release_5, `make project-checks` (`runs/flow/release_5_clock_tree.txt`) |
+| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 68.2 / 55.6 / 50.8 ps, extracted | release_5, `make project-checks` |
+| clock-pin slew at TT | <= 60 ps | met on every clock pin | release_5, sign-off `clocks` |
+| SLVT share of cells | <= 32% | 20.6% (15,303 of 74,399) | release_5 (`runs/flow/release_5_vt_mix.txt`) |
+| starting utilization | 46% | 45.8% (outline 277.2 x 207.9 um, 4:3) | floorplan stage, `make project-checks` |
+| die area | <= 57,700 um2 | 57,613 um2 | sign-off figure `die_area_um2` |
+| global-route overflow | 0 | 0 | release_5 |
+| detailed route, LVS | clean | 0 router markers after 14 passes; `routing` and `lvs` pass | release_5 (`runs/flow/release_5_route.txt`) |
+| DRC | no class beyond a stock block's | M4.W.3 and M5.W.3 only (2 markers on the default windows, 6 and 4 on seeds 1 and 2), all on the clock trunk's double-width wires | release_5, sign-off `drc`, `--seed 1` and `--seed 2`; open (trunk rule changed in 7555bf6) |
+| static IR drop per rail | <= 3% | not computed: the command stops on the locked macro power; 4.22% VDD, 2.96% VSS at the earlier macro power | release_2, sign-off `ir`; open |
+| ring read paths, SS | one cycle, no exception | +477.0 ps at the worst bank (K bank 1); no exception touches them | release_5 (`runs/flow/release_5_ring_reads.txt`) |
+| interior query cube at width 32 | <= 14,500 cycles | 13,904 (27,648 at width 16) | `make bench-w32`, sign-off goal `cube_cycles_at_width_32` |
 | handoff, last K word to P at the PV array | <= 17 cycles | 13 | sign-off goal `bench_handoff_cycles` |
-| bit-exact against the model | all beats | 9 of 9 bench runs pass on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
-| coverage, mutants | 90% lines and branches, 85% of mutants | 99.9% lines, 99.2% branches; 30 of 30 mutants and 20 of 20 control mutants caught | sign-off `coverage`, `mutants` (working tree after b472e78) |
-| cells | about 50,000 (bar 100,000) | 72,870 synthesized (release_1, sign-off `size`); 74,108 placed and routed | release_2 (`runs/flow/release_2_utilization.txt`) |
-| equivalence, rtl comparison | final = synthesized = RTL | equivalence passes (release_1); the rtl comparison proves every register of the synthesized netlist of ab7d08b, not yet on a routed one | sign-off `equiv`, `rtl`; open |
+| bit-exact against the model | all beats | every bench run passes on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
+| coverage, mutants | 90% lines and branches, 85% of mutants | pass (30 of 30 mutants caught) | sign-off `coverage`, `mutants` |
+| cells | about 50,000 (bar 100,000) | 73,143 synthesized; 74,399 placed and routed | sign-off `size`; `runs/flow/release_5_utilization.txt` |
+| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_5, sign-off `equiv`, `rtl` |
+| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_5, `make scan-flush` |
 
-What is closed: the function (bench, coverage, mutants, bit-exact results at
-both widths), the goals of throughput, handoff latency and area, the outline
-and utilization, global routing without overflow, a detailed route, DRC and
-LVS clean (release_1), setup (release_2), the ring read paths, and the
-project's own checks and views (below). What is open, each with a row in
+What is closed on release_5: function and coverage, the throughput, latency
+and area goals, outline and utilization, global and detailed routing, LVS,
+equivalence and the rtl comparison on the routed netlist, setup, clock
+insertion delay, skew and slew, the Vt mix, the ring read paths, the scan
+chains, and the hand-off views (`views/`, equal to the ones built from that
+database, sign-off `rebuilt`). What is open, each with a row in
 `signoff/pending`:
 
-- hold at FF on a few scan links: the ECO stage (`make eco`) repairs on
-  extracted parasitics and reroutes the touched nets; it has not yet run on a
-  routed build;
-- static IR drop: the ring channels were fed by one M5 pair at their edge;
-  commit 539aed9 puts a pair on each channel's centre line (2.59% on VDD in
-  the trial above, at the earlier, larger macro power); not yet judged by
-  sign-off on a build;
-- clock skew and clock-pin slew: the tree is now balanced on the global
-  routes and again on the extracted wires in the ECO stage, and each SRAM
-  has a leaf buffer of its own (release_2's slow leaf drove a 25 fF macro
-  pin); not yet judged on a routed build;
-- the rtl comparison on a routed netlist of ab7d08b or later;
-- the committed views (`views/`) come from release_2's database and are to be
-  committed again from the build that sign-off judges.
+- hold on one scan link (-2.9 ps at FF): the ECO stage repairs such misses,
+  but it stopped on DRT-1231 in both attempts (`runs/records/release_5.rst`);
+- power and static IR drop: sign-off 1.6d refuses the locked macro power,
+  which is the specification's figure less the Liberty model's 3.2 mW and so
+  below zero (`tool:` rows); no drop of a build of the head with the
+  specification's macro power has been computed;
+- DRC: the trunk's double-width wires break M4.W.3 and M5.W.3 (the kit's
+  deck allows no M4 to M7 width that is an even multiple of the minimum);
+  the head gives the trunk double spacing only, not yet built;
+- `runs/signoff.csv` still holds release_1's figures and is recorded again
+  from the first passing run; `doc/report.rst` is not written yet, since its
+  generator stops on the power and IR checks' errors.
 
 The release run (a clean clone, `make signoff`, then `signoff run
 signoff/seguidilla_attn.toml --release`) has not been made, since the open
@@ -100,8 +92,9 @@ and starting utilization 46% +/- 0.5 point (the core is rounded up to whole
 rows and sites, which lowers the share by at most 0.32 point) from the
 floorplan stage's `floorplan.txt`. `scripts/check_limits.py` fails on a missed
 limit and on any report it cannot read; `make check-test` (part of `make ci`)
-runs its tests in `tests/checks`. On release_2's excerpts it fails the skew at
-all three corners (96.7 / 88.5 / 84.5 ps). `make ring-reads` reports the
+runs its tests in `tests/checks`. On release_2's excerpts it failed the skew
+at all three corners (96.7 / 88.5 / 84.5 ps); on release_5's it passes all
+eight checks. `make ring-reads` reports the
 worst setup slack of each ring bank's read path and fails if an exception of
 either SDC touches one. `make signoff` runs both after `signoff run`.
 
