@@ -141,24 +141,17 @@ stages. The views (``make views``) were built from the same database, and
 the LEF abstract and both timing models in ``views/`` are those
 (``runs/views/release_5.txt``).
 
-============================  ==================================================
-check                         result
-============================  ==================================================
-lock, design, bench,          pass
-coverage, mutants, size,
-structure, placement, grid,
-equiv, gatesim, crossings,
-lvs, electrical, parasitics,
-corners, macros, exceptions,
-constrained, sdc, routing,
-rebuilt, clocks, rtl
-slack                         open: one scan link misses hold by 2.9 ps at FF
-                              and 0.8 ps at TT (func and shift)
-power, ir                     the command stops on the locked macro power
-                              (below)
-drc                           M4.W.3 and M5.W.3 only, on the clock trunk
-                              (below)
-============================  ==================================================
+Pass: lock, design, bench, coverage, mutants, size, structure, placement,
+grid, equiv, gatesim, crossings, lvs, electrical, parasitics, corners,
+macros, exceptions, constrained, sdc, routing, rebuilt, clocks, rtl and
+goals.
+
+Open or failed:
+
+- ``slack``: one scan link misses hold by 2.9 ps at FF and 0.8 ps at TT,
+  in func and shift;
+- ``power`` and ``ir``: the command stops on the locked macro power (below);
+- ``drc``: M4.W.3 and M5.W.3 markers only, on the clock trunk (below).
 
 Sign-off's verdict was FAIL: besides the rows above, ``rebuilt``, ``clocks``
 and ``rtl`` failed only on their pending rows (every item passed, and the
