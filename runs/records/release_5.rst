@@ -120,7 +120,7 @@ The second ECO stopped on the same pin after its first pass (81 markers);
 the stage then took the wires off that cell's three nets and started the
 route again, which begins with another full first pass (21 minutes each
 time). That retry was stopped before it ended, so that a sign-off
-of this build could finish within the session: whether it clears DRT-1231
+of this build could finish in time: whether it clears DRT-1231
 is not known. The ECO stage has therefore not completed in any run of the
 head. Which cells the two ECOs changed near this one was not written down, so
 the cause is not known. Two are likely: a new cell placed beside it, or the
