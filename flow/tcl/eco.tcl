@@ -202,14 +202,16 @@ set out [open $summary a]
 puts $out "cells new, resized or moved: $changed; nets rerouted: [dict size $touched]"
 close $out
 
-# Same seed and thread count as the detailed-route stage
-# The router can stop on a pin that has lost its access points (DRT-1231 in run release_5,
-# on a cell that the ECO did not touch). The nets of that pin's cell then lose their wires
-# too, and the route runs again, three times at most.
+# Same seed, thread count and pass limit as the detailed-route stage
+# The router can stop on a pin that it finds without access points while it repairs markers
+# (DRT-1231 in run release_5, after its first pass, on a cell 40 um from any cell that the
+# ECO changed; a pin access run on the same database gives that pin an access point). The
+# nets of that pin's cell then lose their wires too, and the route runs again, three times
+# at most.
 set_thread_count 12
 set route_log [file join $::env(TMPDIR) seguidilla_attn_eco_route_[pid].log]
 for { set attempt 0 } { 1 } { incr attempt } {
-  if { ![catch { tee -file $route_log [list detailed_route -or_seed 17 -verbose 1] } message] } {
+  if { ![catch { tee -file $route_log [list detailed_route -or_seed 17 -droute_end_iter 30 -verbose 1] } message] } {
     break
   }
   set in [open $route_log r]
