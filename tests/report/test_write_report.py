@@ -11,6 +11,8 @@ import pytest
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SCRIPT = os.path.join(ROOT, "scripts", "write_report.py")
 GOOD = os.path.join(ROOT, "tests", "cases", "report", "good")
+STOPPED = os.path.join(ROOT, "tests", "cases", "report", "stopped")
+STANDIN = os.path.join(ROOT, "tests", "cases", "report", "standin")
 
 
 @pytest.fixture
@@ -21,7 +23,7 @@ def case(tmp_path):
     return folder
 
 
-def run(folder, out, commit="abc1234", run_name="case_run"):
+def run(folder, out, commit="abc1234", run_name="case_run", extra=()):
     command = [sys.executable, SCRIPT, "--run", run_name,
                "--flow-reports", str(folder / "flow_reports"),
                "--signoff", str(folder / "signoff"),
@@ -31,6 +33,7 @@ def run(folder, out, commit="abc1234", run_name="case_run"):
                "--out", str(out)]
     if commit is not None:
         command += ["--commit", commit]
+    command += list(extra)
     return subprocess.run(command, capture_output=True, text=True, timeout=120, cwd=ROOT)
 
 
@@ -168,6 +171,8 @@ def test_a_missing_or_unparsed_figure_fails(case, tmp_path, change, says):
     ("flow_reports/final_clock_tree.txt", "clk   TT     all     12010    210.0    280.0    245.0     70.0\n",
      "", "unparsed line"),
     ("flow_reports/final_utilization.txt", "buffers 6000", "buffers many", "unparsed line"),
+    ("limits.toml", "ir_drop_pct = 3\n", "", "no limits.ir_drop_pct above 0"),
+    ("limits.toml", "ir_drop_pct = 3\n", "ir_drop_pct = 4\n", "the limits file ir_drop_pct 4%"),
     ("signoff/ir/VDD.log", "Percentage drop  : 2.50 %\n", "", "no 'percent' line"),
     ("signoff/ir/VSS.log", "SCRIPT FINISHED\n", "", "did not finish"),
     ("signoff/power/instances.tsv", "u_query_buffer/u_sram/u_macro\tfakeram7_64x256",
@@ -242,3 +247,309 @@ def test_bad_arguments_are_refused(tmp_path, arguments):
                             capture_output=True, text=True, timeout=60, cwd=ROOT)
     assert result.returncode == 2
     assert not (tmp_path / "r.rst").exists()
+
+
+# ----------------------------------------------------------------------------------------------
+# Sign-off checks that did not run to their end (tests/cases/report/stopped)
+# ----------------------------------------------------------------------------------------------
+
+RUN_ERROR = "power.macro_mw: fakeram7_256x256 must be a macro of the layout, with a power above zero"
+POWER_FIGURES = ["power_mw"] + [name + "_power_mw" for name in
+                                ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro")]
+
+
+def summary(text):
+    """The summary table's rows: target -> [limit, measured, status, section]."""
+    table = text.split("\nSummary\n=======\n")[1].split("\n\n", 2)[1]
+    rows = []
+    for line in table.splitlines():
+        if line.startswith("   * - "):
+            rows.append([line[len("   * - "):]])
+        elif line.startswith("     - "):
+            rows[-1].append(line[len("     - "):])
+    assert rows and rows[0] == ["Target", "Limit", "Measured", "Status", "Section"]
+    return {row[0]: row[1:] for row in rows[1:]}
+
+
+def section(text, title):
+    return text.split("\n%s\n%s\n" % (title, "=" * len(title)))[1].split("\n=====")[0]
+
+
+def stop(folder, checks):
+    """Puts the stopped checks of tests/cases/report/stopped into the case, as sign-off leaves them:
+    no power figures and power/instances.tsv with the Liberty power when power stops, no IR logs and
+    no IR figures when ir stops."""
+    with open(os.path.join(STOPPED, "checks.json")) as handle:
+        stopped = json.load(handle)
+
+    def change(data):
+        data["verdict"] = "FAIL"
+        for name in checks:
+            data["checks"][name] = stopped[name]
+        if "power" in checks:
+            for name in POWER_FIGURES:
+                data["figures"].pop(name)
+        if "ir" in checks:
+            data["figures"].pop("ir_drop_pct")
+            data["figures"].pop("ir_drop_mv")
+    edit_report(folder, change)
+    if "power" in checks:
+        shutil.copy(os.path.join(STOPPED, "instances.tsv"), folder / "signoff" / "power" / "instances.tsv")
+    if "ir" in checks:
+        shutil.rmtree(folder / "signoff" / "ir")
+
+
+def test_stopped_power_and_ir_checks_are_stated(case, tmp_path):
+    stop(case, ["power", "ir"])
+    out = tmp_path / "report.rst"
+    result = run(case, out)
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    # The head keeps sign-off's verdict and names the checks that stopped, and the IR logs as not read.
+    assert "Sign-off's verdict on the run is ``FAIL``." in text
+    assert "sign-off did not run to their end: ``power``, ``ir``." in text
+    assert "not ``ir/VDD.log``, ``ir/VSS.log``, since the ``ir`` check did not run to its end" in text
+
+    power = section(text, "Power")
+    assert "Sign-off's ``power`` check did not run to its end" in power
+    assert "the status ``error``" in power and "   run: " + RUN_ERROR in power
+    assert "no total power of the block" in power
+    assert " mW on the bench run" not in power and "Power by kind and by group" not in power
+    assert "Liberty power of each macro" in power and "without the specification's adjustment" in power
+    assert power.count("     - 3.160\n") == 8 and "     - 3.170\n" in power and "     - 3.180\n" in power
+    assert "+58.0%" in power and "+217.0%" in power and "+165.0%" in power     # deviations shown
+    assert "add up to 31.63 mW" in power
+    assert "Within 5%" not in power and ".. warning::" not in power         # and not judged
+
+    ir = section(text, "Static IR drop")
+    assert "Sign-off's ``ir`` check did not run to its end" in ir
+    assert "the status ``open``" in ir and "   run: " + RUN_ERROR in ir
+    assert "to a row of the project's ``signoff/pending``" in ir
+    assert "no drop of either rail" in ir and "list-table" not in ir
+
+    rows = summary(text)
+    assert rows["Power of the workload"][1:3] == ["not measured", "**not measured: sign-off power check stopped**"]
+    assert rows["Macro power against the specification's figures"][1:3] == [
+        "Liberty model only: +58.0% to +217.0%", "**not judged: sign-off power check stopped**"]
+    for rail in ("VDD", "VSS"):
+        assert rows["Static IR drop, %s" % rail] == ["at most 3%", "not computed",
+                                                      "**not measured: sign-off ir check stopped**", "Static IR drop"]
+    # The checks that ran are still judged.
+    assert rows["Worst setup slack, every mode and corner"][2] == "pass"
+    assert rows["Clock-pin slew"][2] == "pass"
+
+
+def test_an_open_ir_check_with_an_error_item_is_stated(case, tmp_path):
+    stop(case, ["ir"])
+    out = tmp_path / "report.rst"
+    result = run(case, out)
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    assert "sign-off did not run to their end: ``ir``." in text
+    assert "Sign-off's ``ir`` check did not run to its end" in section(text, "Static IR drop")
+    assert "80.50 mW" in section(text, "Power")                             # power read as before
+    rows = summary(text)
+    assert rows["Power of the workload"][2] == "pass"
+    for rail in ("VDD", "VSS"):
+        assert rows["Static IR drop, %s" % rail][2] == "**not measured: sign-off ir check stopped**"
+    assert all(row[2] != "pass" for target, row in rows.items() if target.startswith("Static IR drop"))
+
+
+def test_a_stopped_power_check_without_instances_tsv_fails(case, tmp_path):
+    stop(case, ["power", "ir"])
+    (case / "signoff" / "power" / "instances.tsv").unlink()
+    out = tmp_path / "report.rst"
+    out.write_text("previous report\n")
+    result = run(case, out)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "instances.tsv: file missing" in result.stderr
+    assert out.read_text() == "previous report\n"
+
+
+def test_a_stopped_power_check_with_an_unparsed_instances_tsv_fails(case, tmp_path):
+    stop(case, ["power"])
+    edit(case / "signoff" / "power" / "instances.tsv", "u_out_buffer/u_sram/u_macro\tfakeram_256x128\t0.00302",
+         "u_out_buffer/u_sram/u_macro\tfakeram_256x128\t3,02e-3")
+    result = run(case, tmp_path / "report.rst")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "'3,02e-3' is not a number" in result.stderr
+    assert not (tmp_path / "report.rst").exists()
+
+
+def stopped_check(check, text="the check's tool ended with status 1"):
+    return lambda data: data["checks"].update({check: {"status": "error", "items": [
+        {"name": "run", "status": "error", "text": text}], "figures": {}, "notes": []}})
+
+
+@pytest.mark.parametrize("check, section_title, rows", [
+    ("slack", "Timing slack", ["Worst setup slack, every mode and corner", "Worst hold slack, every mode and corner"]),
+    ("clocks", "Clock tree", ["Clock-pin slew"]),
+])
+def test_other_stopped_checks_are_stated(case, tmp_path, check, section_title, rows):
+    edit_report(case, stopped_check(check))
+    out = tmp_path / "report.rst"
+    result = run(case, out)
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    assert "sign-off did not run to their end: ``%s``." % check in text
+    part = section(text, section_title)
+    assert "Sign-off's ``%s`` check did not run to its end" % check in part
+    assert "   run: the check's tool ended with status 1" in part
+    table = summary(text)
+    for target in rows:
+        assert table[target][1:3] == ["not measured", "**not measured: sign-off %s check stopped**" % check]
+    if check == "clocks":
+        assert "330.0 / 280.0 / 250.0 ps" in text                         # the project's clock report still read
+        assert "Clock-pin slew, run" not in part
+
+
+@pytest.mark.parametrize("change, says", [
+    (lambda data: data["checks"]["power"].update(status="error"), "check 'power' is in status 'error' and has no item"),
+    (lambda data: data["checks"]["ir"].update(items=[{"name": "run", "status": "error"}]),
+     "check 'ir' has an item in status 'error' without name or text"),
+    (lambda data: data["checks"]["slack"].pop("status"), "check 'slack' has no status"),
+])
+def test_a_stopped_check_that_does_not_say_why_fails(case, tmp_path, change, says):
+    edit_report(case, change)
+    out = tmp_path / "report.rst"
+    result = run(case, out)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert says in result.stderr
+    assert not out.exists()
+
+
+# ----------------------------------------------------------------------------------------------
+# The project's IR stand-in, make ir-drop (tests/cases/report/standin)
+# ----------------------------------------------------------------------------------------------
+
+CASE_TABLE = "/build/signoff/full/power/instances.tsv"
+
+
+def standin(folder, name="pass.txt"):
+    """A stand-in report of tests/cases/report/standin in the case, naming the case's power table."""
+    path = folder / "final_ir_drop.txt"
+    shutil.copy(os.path.join(STANDIN, name), path)
+    edit(path, "power table  " + CASE_TABLE, "power table  %s" % (folder / "signoff" / "power" / "instances.tsv"))
+    return path
+
+
+def test_the_standin_is_given_when_the_ir_check_stopped(case, tmp_path):
+    stop(case, ["power", "ir"])
+    path = standin(case)
+    out = tmp_path / "report.rst"
+    result = run(case, out, extra=["--ir-standin", str(path)])
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    assert "* the report of the project's IR stand-in (``make ir-drop``): ``%s``" % path in text
+    ir = section(text, "Static IR drop")
+    # Sign-off's stopped check is still stated first.
+    assert "Sign-off's ``ir`` check did not run to its end" in ir and "   run: " + RUN_ERROR in ir
+    assert ir.index("did not run to its end") < ir.index("project stand-in")
+    assert "they are not sign-off's figures" in ir
+    assert "Static IR drop per rail, project stand-in (``make ir-drop``), not sign-off" in ir
+    assert "18.30 mW in all over 12 instances" in ir and "the 10 macros 18.20 mW" in ir
+    assert "8 x ``fakeram7_256x256`` 2.0 mW" in ir and "ends ``ir drop: PASS``" in ir
+    assert "``_30_`` pin VDD at (157.7880, 9.4500) um on M1" in ir
+    assert "Average" not in ir                                            # the stand-in gives none
+    assert "2.80% of 3%" in ir and "0.20% (1.4 mV of 0.70 V)" in ir and "2.30% of 3%" in ir
+    rows = summary(text)
+    assert rows["Static IR drop, VDD"] == ["at most 3%", "2.80% (19.60 mV), stand-in",
+                                           "**stand-in pass; sign-off ir check stopped**", "Static IR drop"]
+    assert rows["Static IR drop, VSS"][1:3] == ["2.30% (16.10 mV), stand-in",
+                                                "**stand-in pass; sign-off ir check stopped**"]
+
+
+def test_a_failing_standin_is_reported_as_failing(case, tmp_path):
+    stop(case, ["ir"])
+    path = standin(case, "fail.txt")
+    out = tmp_path / "report.rst"
+    result = run(case, out, extra=["--ir-standin", str(path)])
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    ir = section(text, "Static IR drop")
+    assert "ends ``ir drop: FAIL``" in ir
+    assert "   FAIL  VDD drops 3.20%, over 3.0%" in ir and "   FAIL  VSS is not fully connected" in ir
+    assert "**none**: the block alone is 0.20% over" in ir
+    rows = summary(text)
+    assert rows["Static IR drop, VDD"][1:3] == ["3.20% (22.40 mV), stand-in",
+                                                "**stand-in fail; sign-off ir check stopped**"]
+    assert rows["Static IR drop, VSS"][1:3] == ["not analysed by the stand-in",
+                                                "**stand-in fail; sign-off ir check stopped**"]
+
+
+@pytest.mark.parametrize("name, says", [
+    ("malformed.txt", "final_ir_drop.txt line 8: unparsed line 'total power: 18.30 mW"),
+    ("contradicts.txt", "final_ir_drop.txt: verdict PASS, but VDD over the limit"),
+])
+def test_a_malformed_or_contradicting_standin_fails(case, tmp_path, name, says):
+    stop(case, ["ir"])
+    path = standin(case, name)
+    out = tmp_path / "report.rst"
+    result = run(case, out, extra=["--ir-standin", str(path)])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert says in result.stderr
+    assert not out.exists()
+
+
+PASS_VSS = "PASS  VSS  worst drop 16.10 mV  2.30%  limit 3.0% (21.0 mV); worst node _31_ VSS at (119.1780, 18.3600) um on M1\n"
+
+
+@pytest.mark.parametrize("old, new, says", [
+    (PASS_VSS, "", "verdict PASS, but no result line of VSS"),
+    (PASS_VSS, PASS_VSS + PASS_VSS, "line 12: second result line of VSS"),
+    ("ir drop: PASS\n", "", "no verdict line"),
+    ("ir drop: PASS\n", "ir drop: PASS\nFAIL  VDD\n", "line 13: a line after the verdict"),
+    ("ir drop: PASS\n", "FAIL  VSS has block pins below M9\nir drop: PASS\n", "verdict PASS, but line 'FAIL  VSS"),
+    ("ir drop: PASS\n", "ir drop: FAIL\n", "verdict FAIL without a FAIL or 'not analysed' line"),
+    ("supply       VSS fed at 13 block pin shapes on M9\n", "", "verdict PASS, but no supply line of VSS"),
+    ("16.10 mV  2.30%", "16.10 mV  2.40%", "VSS drop 2.40% is not 16.10 mV of 0.7 V"),
+    ("limit 3.0% (21.0 mV); worst node _31_", "limit 4.0% (28.0 mV); worst node _31_",
+     "limit 4%, the limits file ir_drop_pct 3%"),
+    ("8 x fakeram7_256x256 2.0 mW", "8 x fakeram7_256x256 2.1 mW", "the specification gives 8 x fakeram7_256x256"),
+    (", 1 x fakeram7_64x256 1.0 mW", "", "no figure for fakeram7_64x256"),
+    ("the specification's figure:", "the table's plus the specification's figure:", "IR_MACRO_MODE=replace"),
+    ("(standard cells 0.10 mW), 12 instances", "(standard cells 0.10 mW), 13 instances",
+     "13 instances, the power table"),
+    ("Static IR drop per rail at TT, 0.7 V", "Static IR drop per rail at TT, 0.7V", "line 1: unparsed line"),
+])
+def test_a_standin_line_that_does_not_fit_fails(case, tmp_path, old, new, says):
+    stop(case, ["ir"])
+    path = standin(case)
+    edit(path, old, new)
+    out = tmp_path / "report.rst"
+    result = run(case, out, extra=["--ir-standin", str(path)])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert says in result.stderr
+    assert not out.exists()
+
+
+def test_a_standin_of_another_power_table_fails(case, tmp_path):
+    stop(case, ["ir"])
+    path = case / "final_ir_drop.txt"
+    shutil.copy(os.path.join(STANDIN, "pass.txt"), path)
+    result = run(case, tmp_path / "report.rst", extra=["--ir-standin", str(path)])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "read the power table %s, not this report's" % CASE_TABLE in result.stderr
+
+
+def test_a_missing_standin_fails(case, tmp_path):
+    stop(case, ["ir"])
+    out = tmp_path / "report.rst"
+    out.write_text("previous report\n")
+    result = run(case, out, extra=["--ir-standin", str(case / "final_ir_drop.txt")])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "IR stand-in report %s: file missing" % (case / "final_ir_drop.txt") in result.stderr
+    assert out.read_text() == "previous report\n"
+
+
+def test_the_standin_is_not_used_when_the_ir_check_ran(case, tmp_path):
+    path = standin(case, "fail.txt")
+    out = tmp_path / "report.rst"
+    result = run(case, out, extra=["--ir-standin", str(path)])
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    ir = section(text, "Static IR drop")
+    assert "The project's stand-in report ``%s`` (``make ir-drop``) is not read" % path in ir
+    assert "project stand-in" not in ir and "FAIL" not in ir
+    assert "given and not read, since sign-off's ``ir`` check ran" in text
+    assert summary(text)["Static IR drop, VDD"][1:3] == ["2.50% (17.5 mV)", "pass"]
