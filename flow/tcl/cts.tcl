@@ -199,12 +199,14 @@ foreach inst $roots {
   puts "cts: root [[$next getInst] getName] on the tap"
 }
 
-# Trunk wires: double spacing
-# M4 to M7 allow no wire whose width is an even multiple of the minimum (M4.W.3 to M7.W.3 of the
-# kit's deck): the double width that the trunk had until run release_5 left two such markers at
-# a trunk wire's end by the free tree's root. The rule keeps the double spacing only.
-# The 1 um from the pin to the first repeater keeps the default rule.
-create_ndr -name clock_trunk -spacing {M4:M7 *2}
+# Trunk wires: five times the minimum width, double spacing
+# The kit allows only the widths of each layer's width table (M4 and M5 0.024, 0.12, ...; M6
+# and M7 0.032, 0.16, ...), and its deck marks an even multiple of the minimum (M4.W.3 to
+# M7.W.3): the double width of run release_5 left such markers at a trunk wire's end. With the
+# minimum width the trunk's two 105 um stages put the latest sink at 386.3 ps on the global
+# routes of run release_6, 33 ps later than release_5's double width, so the trunk takes the
+# next width of the table. The 1 um from the pin to the first repeater keeps the default rule.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M5 0.12 M6:M7 0.16}
 foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
