@@ -6,77 +6,88 @@ dimension 64, FP8 E4M3 inputs) attends to the 3x3x3 key cubes around it with
 an online softmax, and the engine returns BF16 rows bit-exact against the
 reference model in `model/`. It is hardened in ASAP7 at 1.125 GHz (889 ps at
 SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 73,100
-synthesized cells (74,399 placed and routed in run `release_5`) at the
+synthesized cells (74,419 placed and routed in run `release_6`) at the
 shipped array width of 16 products per cycle.
 
-![Routed design of run release_5, cells coloured by unit, with the legend](runs/flow/release_5_final_small.png)
+![Routed design of run release_6, cells coloured by unit, with the legend](runs/flow/release_6_final_small.png)
 
 The legend beside the picture names each unit's colour; the SRAM macros are
 drawn in their unit's colour, and grey cells are fill, taps, the clock tree
-and top-level logic (`scripts/layout_picture.tcl`, run `release_5`).
+and top-level logic (`scripts/layout_picture.tcl`, run `release_6`).
 
 ## Status
 
 **Not signed off; no release has been made.** The latest build is run
-`release_5`: synthesis through placement on commit fc526d2 and the clock
-tree onwards on ba0c851, from an empty build folder. Its detailed route
-converged to no marker, but its ECO stage stopped twice on a router error
-(DRT-1231, a pin without access points), so the finish stage was run on its
-own on the detailed route's database and `signoff run` judged that: every
-check passes except `slack` (one scan link misses hold by 2.9 ps at FF and
-0.8 ps at TT), `power` and `ir`, which the command stops on the locked macro
-power (below), and `drc`, whose only markers (2 on the default windows, 6
-and 4 on seeds 1 and 2) are width markers on the clock trunk's double-width
-wires (`runs/records/release_5.rst`, `runs/signoff/release_5*.txt`). Commit
-7555bf6, after the run, gives the trunk double spacing only. The judged
-database is not what `make final` builds at the head, which goes through the
-ECO stages and the new trunk rule. The figures below come
-from release_5 unless another run is named; nothing after ab7d08b touches the
-RTL.
+`release_6`: a clean clone in a fresh folder with an empty build folder,
+synthesis through placement on commit 9c69a1a and the clock tree onwards on
+3533e06 (the stages' inputs are the same at every later commit), then
+`make signoff` on f37f489, which added only the views of this database. Every
+stage completed, the two ECO stages included, and `signoff run` judged the
+final database (`runs/records/release_6.rst`, `runs/signoff/release_6.txt`).
+Its verdict is FAIL on four checks:
+
+- `routing`: one M5 spacing marker between the clock trunk's wide wire
+  (`clk_trunk_1`) and a softmax net at (124.07, 97.48) um, found by
+  sign-off's fresh run of the router's checker; the router itself counted no
+  marker after the detailed route and after both ECO routes. This is open;
+- `slack`, `drc` and `record` failed only on rows of `signoff/pending` that
+  the run made obsolete: every slack item passes (setup +58.0 ps at SS,
+  hold +3.1 ps at FF, the worst of every mode and corner), and DRC on the deck's
+  default windows has no marker outside the stock classes, nor on seeds 1
+  and 2. The slack and drc rows are removed. The `record` check passed
+  only because the run was made with `--record`, which wrote its figures
+  into the build's copy of `runs/signoff.csv`; that copy is not committed,
+  since the file is recorded from a passing run, so the `record` row stays;
+- `power` and `ir` are OPEN on `tool:` rows: sign-off 1.6d refuses the
+  locked macro power, which is the specification's figure less the Liberty
+  model's 3.2 mW and so below zero. The project's own stand-in
+  (`make ir-drop`, below) reads 2.85% on VDD and 2.52% on VSS.
+
+The figures below come from release_6 unless another run is named; nothing
+after ab7d08b touches the RTL.
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +39.0 ps worst, at SS | release_5, sign-off `slack`; `runs/flow/release_5_timing.txt` |
-| hold at FF, SS, TT, func and shift | slack >= 0 | -2.9 ps at FF and -0.8 ps at TT on one scan link | release_5, sign-off `slack`; open |
-| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 328.6 / 270.8 / 243.4 ps, extracted | release_5, `make project-checks` (`runs/flow/release_5_clock_tree.txt`) |
-| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 68.2 / 55.6 / 50.8 ps, extracted | release_5, `make project-checks` |
-| clock-pin slew at TT | <= 60 ps | met on every clock pin | release_5, sign-off `clocks` |
-| SLVT share of cells | <= 32% | 20.6% (15,303 of 74,399) | release_5 (`runs/flow/release_5_vt_mix.txt`) |
+| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +58.0 ps worst, at SS | release_6, sign-off `slack`; `runs/flow/release_6_timing.txt` |
+| hold at FF, SS, TT, func and shift | slack >= 0 | met everywhere; +3.1 ps worst, at FF | release_6, sign-off `slack` |
+| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 340.8 / 280.8 / 249.7 ps, extracted | release_6, `make project-checks` (`runs/flow/release_6_clock_tree.txt`) |
+| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 59.8 / 49.4 / 46.8 ps, extracted | release_6, `make project-checks` |
+| clock-pin slew at TT | <= 60 ps | 46.7 ps worst | release_6, sign-off `clocks` |
+| SLVT share of cells | <= 32% | 20.6% (15,313 of 74,419) | release_6 (`runs/flow/release_6_vt_mix.txt`) |
 | starting utilization | 46% | 45.8% (outline 277.2 x 207.9 um, 4:3) | floorplan stage, `make project-checks` |
 | die area | <= 57,700 um2 | 57,613 um2 | sign-off figure `die_area_um2` |
-| global-route overflow | 0 | 0 | release_5 |
-| detailed route, LVS | clean | 0 router markers after 14 passes; `routing` and `lvs` pass | release_5 (`runs/flow/release_5_route.txt`) |
-| DRC | no class beyond a stock block's | M4.W.3 and M5.W.3 only (2 markers on the default windows, 6 and 4 on seeds 1 and 2), all on the clock trunk's double-width wires | release_5, sign-off `drc`, `--seed 1` and `--seed 2`; open (trunk rule changed in 7555bf6) |
-| static IR drop per rail | <= 3% | not computed: the command stops on the locked macro power; 4.22% VDD, 2.96% VSS at the earlier macro power | release_2, sign-off `ir`; open |
-| ring read paths, SS | one cycle, no exception | +477.0 ps at the worst bank (K bank 1); no exception touches them | release_5 (`runs/flow/release_5_ring_reads.txt`) |
+| global-route overflow | 0 | 0 | release_6 |
+| detailed route | no marker | 0 router markers after 8 passes and after both ECO routes; 1 marker in sign-off's `routing` (open) | release_6 (`runs/flow/release_6_route.txt`, `runs/flow/release_6_eco.txt`) |
+| LVS | clean | `lvs` passes | release_6 |
+| DRC | no class beyond a stock block's | none on the default windows, none on seeds 1 and 2 | release_6, sign-off `drc`, `--seed 1` and `--seed 2` (`runs/signoff/release_6*.txt`) |
+| static IR drop per rail | <= 3% | sign-off: not computed (tool row); project stand-in: 2.85% VDD (19.97 mV), 2.52% VSS (17.61 mV) | release_6, `make ir-drop` (`runs/flow/release_6_ir_drop.txt`); open |
+| ring read paths, SS | one cycle, no exception | +480.5 ps at the worst bank (V bank 1); no exception touches them | release_6 (`runs/flow/release_6_ring_reads.txt`) |
 | interior query cube at width 32 | <= 14,500 cycles | 13,904 (27,648 at width 16) | `make bench-w32`, sign-off goal `cube_cycles_at_width_32` |
 | handoff, last K word to P at the PV array | <= 17 cycles | 13 | sign-off goal `bench_handoff_cycles` |
 | bit-exact against the model | all beats | every bench run passes on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
-| coverage, mutants | 90% lines and branches, 85% of mutants | pass (30 of 30 mutants caught) | sign-off `coverage`, `mutants` |
-| cells | about 50,000 (bar 100,000) | 73,143 synthesized; 74,399 placed and routed | sign-off `size`; `runs/flow/release_5_utilization.txt` |
-| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_5, sign-off `equiv`, `rtl` |
-| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_5, `make scan-flush` |
+| coverage, mutants | 90% lines and branches, 85% of mutants | 99.9% lines, 99.2% branches, 100% of mutants | sign-off `coverage`, `mutants` |
+| cells | about 50,000 (bar 100,000) | 73,143 synthesized; 74,419 placed and routed | sign-off `size`; `runs/flow/release_6_utilization.txt` |
+| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_6, sign-off `equiv`, `rtl` |
+| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_6, `make scan-flush` |
 
-What is closed on release_5: function and coverage, the throughput, latency
-and area goals, outline and utilization, global and detailed routing, LVS,
-equivalence and the rtl comparison on the routed netlist, setup, clock
-insertion delay, skew and slew, the Vt mix, the ring read paths, the scan
-chains, and the hand-off views (`views/`, equal to the ones built from that
-database, sign-off `rebuilt`). What is open, each with a row in
-`signoff/pending`:
+What is closed on release_6: function and coverage, the throughput, latency
+and area goals, outline and utilization, global routing, LVS, equivalence and
+the rtl comparison on the routed netlist, setup and hold in every mode and
+corner, clock insertion delay, skew and slew, the Vt mix, the ring read
+paths, the scan chains, DRC on the default windows and on seeds 1 and 2,
+and the hand-off views
+(`views/`, equal to the ones built from this database, sign-off `rebuilt`;
+`make views-check` passes). `doc/report.rst` is generated from this run. What
+is open, each with a row in `signoff/pending`:
 
-- hold on one scan link (-2.9 ps at FF): the ECO stage repairs such misses,
-  but it stopped on DRT-1231 in both attempts (`runs/records/release_5.rst`);
-- power and static IR drop: sign-off 1.6d refuses the locked macro power,
-  which is the specification's figure less the Liberty model's 3.2 mW and so
-  below zero (`tool:` rows); no drop of a build of the head with the
-  specification's macro power has been computed;
-- DRC: the trunk's double-width wires break M4.W.3 and M5.W.3 (the kit's
-  deck allows no M4 to M7 width that is an even multiple of the minimum);
-  the head gives the trunk double spacing only, not yet built;
-- `runs/signoff.csv` still holds release_1's figures and is recorded again
-  from the first passing run; `doc/report.rst` is not written yet, since its
-  generator stops on the power and IR checks' errors.
+- routing: the one M5 spacing marker at the trunk's wide wire above. The
+  kit's M5 spacing table asks 0.072 um beside a wire wider than 0.025 um,
+  and the trunk's rule asks twice the minimum (0.048 um); the cause is not
+  confirmed and no fix has been built;
+- power and static IR drop: `tool:` rows, as above; the stand-in's figures
+  are the project's own analysis, not sign-off's;
+- `runs/signoff.csv` still holds release_1's figures, and is recorded from
+  the first passing run.
 
 The release run (a clean clone, `make signoff`, then `signoff run
 signoff/seguidilla_attn.toml --release`) has not been made, since the open
@@ -93,10 +104,16 @@ rows and sites, which lowers the share by at most 0.32 point) from the
 floorplan stage's `floorplan.txt`. `scripts/check_limits.py` fails on a missed
 limit and on any report it cannot read; `make check-test` (part of `make ci`)
 runs its tests in `tests/checks`. On release_2's excerpts it failed the skew
-at all three corners (96.7 / 88.5 / 84.5 ps); on release_5's it passes all
-eight checks. `make ring-reads` reports the
+at all three corners (96.7 / 88.5 / 84.5 ps); on release_5's and release_6's
+it passes all eight checks. `make ring-reads` reports the
 worst setup slack of each ring bank's read path and fails if an exception of
-either SDC touches one. `make signoff` runs both after `signoff run`.
+either SDC touches one. `make ir-drop` is the project's stand-in for
+sign-off's IR check, which sign-off 1.6d does not run on the locked macro
+power: OpenROAD's grid solver on the final database, each rail fed at its M9
+pins, with the power check's instance power and each macro at the
+specification's figure (`flow/tcl/ir_drop.tcl`). On release_2's database, with
+that run's macro power, it read 4.20% on VDD and 2.94% on VSS where sign-off
+read 4.22% and 2.96%. `make signoff` runs all three after `signoff run`.
 
 `make views` builds the hand-off views from the final database (GDS, LEF
 abstract with the M8 and M9 supply pins, netlist, SPEF at SS and FF, Liberty
@@ -128,6 +145,7 @@ the project's checks, report generator and view checks (`tests/checks`,
 | `make signoff` | the full flow, the scan flush, the views, `signoff run` in full (`SIGNOFF_FLAGS=--record` to record), then the project's checks |
 | `make project-checks` | insertion delay, skew, SLVT share and utilization against their limits |
 | `make ring-reads` | worst setup slack of each ring bank's read path; fails if an exception touches one |
+| `make ir-drop` | static IR drop per rail on the final database, the project's stand-in for sign-off's IR check |
 | `make views-check` | reads the views as integration would |
 | `make report RUN=NAME` | writes `doc/report.rst` from a release run's outputs |
 | `make scan-flush` | traces the scan chains and shifts a pattern through them |
