@@ -206,7 +206,12 @@ foreach inst $roots {
 # minimum width the trunk's two 105 um stages put the latest sink at 386.3 ps on the global
 # routes of run release_6, 33 ps later than release_5's double width, so the trunk takes the
 # next width of the table. The 1 um from the pin to the first repeater keeps the default rule.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M5 0.12 M6:M7 0.16}
+# Spacing: each layer's spacing table asks 0.072 um beside a wire wider than the minimum
+# (M4 and M5 above 0.025 um, M6 and M7 above 0.033 um), and the rule states that figure. With
+# twice the minimum spacing in the rule (0.048 um on M5), the router left a signal wire within
+# 0.072 um of the trunk's 0.12 um M5 wire in run release_6, and sign-off's run of the router's
+# checker marked it (M5 Metal Spacing at 124.068 97.475 um).
+create_ndr -name clock_trunk -spacing {M4:M7 0.072} -width {M4:M5 0.12 M6:M7 0.16}
 foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
