@@ -102,7 +102,8 @@ $(eval $(call flow_stage,global_route,flow/tcl/global_route.tcl,$(FLOW_PNR)/4_1_
 $(eval $(call flow_stage,detail_route,flow/tcl/detail_route.tcl,$(FLOW_PNR)/5_1_grt.odb,$(FLOW_PNR)/5_2_route.odb))
 $(eval $(call flow_stage,eco,flow/tcl/eco.tcl,$(FLOW_PNR)/5_2_route.odb,$(FLOW_PNR)/5_3_eco.odb,flow/tcl/extract.tcl flow/tcl/clock_balance.tcl))
 $(eval $(call flow_stage,eco_timing,flow/tcl/eco_timing.tcl,$(FLOW_PNR)/5_3_eco.odb,$(FLOW_PNR)/5_4_eco.odb,flow/tcl/eco.tcl flow/tcl/extract.tcl flow/tcl/clock_balance.tcl))
-$(eval $(call flow_stage,finish,flow/tcl/finish.tcl,$(FLOW_PNR)/5_4_eco.odb,$(FLOW_BUILD)/final/seguidilla_attn.odb))
+$(eval $(call flow_stage,route_check,flow/tcl/route_check.tcl,$(FLOW_PNR)/5_4_eco.odb,$(FLOW_PNR)/5_5_checked.odb))
+$(eval $(call flow_stage,finish,flow/tcl/finish.tcl,$(FLOW_PNR)/5_5_checked.odb,$(FLOW_BUILD)/final/seguidilla_attn.odb))
 
 .PHONY: synth scan floorplan place cts route eco final
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -111,7 +112,7 @@ floorplan: $(FLOW_PNR)/2_6_pdn.odb
 place: $(FLOW_PNR)/3_2_placed.odb
 cts: $(FLOW_PNR)/4_1_cts.odb
 route: $(FLOW_PNR)/5_2_route.odb
-eco: $(FLOW_PNR)/5_4_eco.odb
+eco: $(FLOW_PNR)/5_5_checked.odb
 final: $(FLOW_BUILD)/final/seguidilla_attn.odb
 
 # Hand-off views of the final database: make views
