@@ -145,7 +145,7 @@ about 35 minutes for the command). The verdict::
   The router's own count was 0 after the detailed route and after both
   ECO routes; sign-off runs the checker afresh with fixed wires included.
   The marker lies on the trunk's last net near the tap. In the final DEF
-  that net runs 6.5 um north on M5, across M5's preferred direction, at
+  that net runs 6.5 um north on M5, along M5's preferred (vertical) direction, at
   the rule's 0.12 um width (``NEW M5 ( 123996 96720 60 ) ( * 103212 60 )``,
   x from 123.936 to 124.056 um), and the marker is 12 nm east of that
   wire's edge. The kit's M5
