@@ -1,73 +1,38 @@
 # Router's checker on the routed block, and a reroute of the nets that its markers name
-source $::env(FLOW_TCL)/common.tcl
-
-# Geometry only: no libraries are read.
-read_db $::env(FLOW_IN)
-set block [ord::get_db_block]
-
+#
 # The detailed route and the ECO routes count markers in the windows that they route. In run
 # release_6 they counted none, and a fresh run of the checker over the whole block found one
 # (M5 spacing between the clock trunk's wide wire and a signal wire). This stage runs that
 # checker on the ECO's database. The signal nets that a marker names lose their wires and are
-# routed again, twice at most; a net with a non-default rule (the clock trunk) keeps its wires.
-set_thread_count 12
-set_routing_layers -signal M2-M7 -clock M4-M7
-set summary [flow_report_file route_check.txt]
-set out [open $summary w]
-puts $out "database [file tail $::env(FLOW_IN)]"
-close $out
+# routed again, twice at most, and not again when a reroute leaves the same nets named. A net
+# with a non-default rule (the clock trunk) keeps its wires.
+#
+# The checker takes about 20 GB over the whole block and the router about 30, so each check and
+# each reroute runs in a session of its own: this script with ROUTE_CHECK_STEP set to check or
+# reroute, on the database ROUTE_CHECK_DB.
+source $::env(FLOW_TCL)/common.tcl
 
-# Markers of one run of the checker over the die: a list of {type layer nets}
-proc check_markers { file_name } {
-  file delete -force $file_name
-  drt::check_drc -output_file $file_name
-  if { ![file exists $file_name] } {
-    error "route_check: the checker wrote no report $file_name"
-  }
-  set markers {}
-  set type ""
-  set nets {}
-  set in [open $file_name r]
-  foreach line [split [read $in] "\n"] {
-    if { [regexp {^\s*violation type:\s*(.*)$} $line -> type] } {
-      set nets {}
-    } elseif { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-      foreach source $sources {
-        if { [regexp {^net:(.+)$} $source -> name] } {
-          lappend nets $name
-        }
-      }
-    } elseif { [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer] } {
-      lappend markers [list $type $layer $nets]
-    }
-  }
-  close $in
-  return $markers
+# One run of the checker over the die
+if { [info exists ::env(ROUTE_CHECK_STEP)] && $::env(ROUTE_CHECK_STEP) eq "check" } {
+  read_db $::env(ROUTE_CHECK_DB)
+  set_thread_count 12
+  drt::check_drc -output_file $::env(ROUTE_CHECK_REPORT)
+  exit 0
 }
 
-set markers_file [flow_report_file route_check_markers.rpt]
-set markers [check_markers $markers_file]
-for { set round 0 } { $round < 2 && [llength $markers] > 0 } { incr round } {
-  set nets [dict create]
-  set out [open $summary a]
-  foreach marker $markers {
-    lassign $marker type layer names
-    puts $out "round $round marker: $type on $layer, nets {$names}"
-    foreach name $names {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL" } {
-        dict set nets $name $net
-      }
-    }
-  }
-  puts $out "round $round: [dict size $nets] signal nets routed again: [dict keys $nets]"
-  close $out
-  if { [dict size $nets] == 0 } {
-    break
-  }
-
+# Reroute of the nets listed in ROUTE_CHECK_NETS, with the layers, seed, thread count and pass
+# limit of the detailed-route stage
+if { [info exists ::env(ROUTE_CHECK_STEP)] && $::env(ROUTE_CHECK_STEP) eq "reroute" } {
+  read_db $::env(ROUTE_CHECK_DB)
+  set block [ord::get_db_block]
+  set_thread_count 12
+  set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
-  dict for {name net} $nets {
+  foreach name [split $::env(ROUTE_CHECK_NETS) "\n"] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "route_check: no net $name"
+    }
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
@@ -78,7 +43,88 @@ for { set round 0 } { $round < 2 && [llength $markers] > 0 } { incr round } {
   if { ![design_is_routed] } {
     error "route_check: the reroute left unrouted nets"
   }
-  set markers [check_markers $markers_file]
+  write_db $::env(ROUTE_CHECK_DB)
+  exit 0
+}
+
+proc route_check_step { step args } {
+  exec env ROUTE_CHECK_STEP=$step {*}$args \
+    openroad -exit -no_init -threads 12 $::env(FLOW_TCL)/route_check.tcl >@ stdout 2>@ stderr
+}
+
+# Markers of a database: a list of {type layer nets}
+proc check_markers { database report } {
+  file delete -force $report
+  route_check_step check ROUTE_CHECK_DB=$database ROUTE_CHECK_REPORT=$report
+  if { ![file exists $report] } {
+    error "route_check: the checker wrote no report $report"
+  }
+  set markers {}
+  set type ""
+  set nets {}
+  set in [open $report r]
+  foreach line [split [read $in] "\n"] {
+    if { [regexp {^\s*violation type:\s*(.*)$} $line -> type] } {
+      set nets {}
+    } elseif { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [regexp {^net:(.+)$} $source -> name] } {
+          lappend nets $name
+        }
+      }
+    } elseif { [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer] } {
+      lappend markers [list $type $layer $nets]
+    } elseif { [string trim $line] ne "" } {
+      error "route_check: unread line in $report: $line"
+    }
+  }
+  close $in
+  return $markers
+}
+
+# The signal nets with the default rule among the nets that the markers name
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+proc reroute_nets { markers } {
+  set nets {}
+  foreach marker $markers {
+    foreach name [lindex $marker 2] {
+      set net [$::block findNet $name]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] \
+          && [$net getNonDefaultRule] eq "NULL" && $name ni $nets } {
+        lappend nets $name
+      }
+    }
+  }
+  return $nets
+}
+
+set summary [flow_report_file route_check.txt]
+set out [open $summary w]
+puts $out "database [file tail $::env(FLOW_IN)]"
+close $out
+set report [flow_report_file route_check_markers.rpt]
+file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+set markers [check_markers $::env(FLOW_OUT) $report]
+
+set previous {}
+for { set round 0 } { $round < 2 && [llength $markers] > 0 } { incr round } {
+  set nets [reroute_nets $markers]
+  set out [open $summary a]
+  foreach marker $markers {
+    lassign $marker type layer names
+    puts $out "round $round marker: $type on $layer, nets {$names}"
+  }
+  if { [llength $nets] == 0 || $nets eq $previous } {
+    puts $out "round $round: no signal net to route again, or the same nets as the round before"
+    close $out
+    break
+  }
+  puts $out "round $round: [llength $nets] signal nets routed again: $nets"
+  close $out
+  set previous $nets
+  route_check_step reroute ROUTE_CHECK_DB=$::env(FLOW_OUT) ROUTE_CHECK_NETS=[join $nets "\n"]
+  set markers [check_markers $::env(FLOW_OUT) $report]
 }
 
 set out [open $summary a]
@@ -88,4 +134,3 @@ foreach marker $markers {
   puts $out "  $type on $layer, nets {$names}"
 }
 close $out
-flow_save
