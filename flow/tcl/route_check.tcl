@@ -3,9 +3,17 @@
 # The detailed route and the ECO routes count markers in the windows that they route. In run
 # release_6 they counted none, and a fresh run of the checker over the whole block found one
 # (M5 spacing between the clock trunk's wide wire and a signal wire). This stage runs that
-# checker on the ECO's database. The signal nets that a marker names lose their wires and are
-# routed again, twice at most, and not again when a reroute leaves the same nets named. A net
-# with a non-default rule (the clock trunk) keeps its wires.
+# checker on the ECO's database. Where a marker names a net with a non-default rule (the
+# clock trunk), the other signal nets of that marker lose their wires and are routed again,
+# twice at most, and not again when a reroute leaves the same nets named; the trunk keeps its
+# wires.
+#
+# Run bare over the whole block, the checker also reports markers at the edges of its own
+# tiles, which sign-off's routing check leaves out: on run release_7's ECO database
+# it reported 561 on M1 to M6 (end of line, corner spacing, spacing, width), where
+# sign-off's routing check of release_6 found one. A reroute of each such net costs a full
+# detailed route, so markers without a net of a non-default rule are counted and kept in the
+# report, and sign-off's routing check judges them.
 #
 # The checker takes about 20 GB over the whole block and the router about 30, so each check and
 # each reroute runs in a session of its own: this script with ROUTE_CHECK_STEP set to check or
@@ -82,9 +90,24 @@ proc check_markers { database report } {
   return $markers
 }
 
-# The signal nets with the default rule among the nets that the markers name
+# Markers that name a net with a non-default rule
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
+proc rule_markers { markers } {
+  set found {}
+  foreach marker $markers {
+    foreach name [lindex $marker 2] {
+      set net [$::block findNet $name]
+      if { $net ne "NULL" && [$net getNonDefaultRule] ne "NULL" } {
+        lappend found $marker
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# The signal nets with the default rule among the nets that these markers name
 proc reroute_nets { markers } {
   set nets {}
   foreach marker $markers {
@@ -99,6 +122,15 @@ proc reroute_nets { markers } {
   return $nets
 }
 
+# Marker count of each type and layer
+proc marker_counts { markers } {
+  set counts [dict create]
+  foreach marker $markers {
+    dict incr counts "[lindex $marker 0] on [lindex $marker 1]"
+  }
+  return [lmap key [lsort [dict keys $counts]] { format "%6d  %s" [dict get $counts $key] $key }]
+}
+
 set summary [flow_report_file route_check.txt]
 set out [open $summary w]
 puts $out "database [file tail $::env(FLOW_IN)]"
@@ -108,13 +140,16 @@ file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
 set markers [check_markers $::env(FLOW_OUT) $report]
 
 set previous {}
-for { set round 0 } { $round < 2 && [llength $markers] > 0 } { incr round } {
-  set nets [reroute_nets $markers]
+for { set round 0 } { $round < 2 } { incr round } {
+  set trunk_markers [rule_markers $markers]
   set out [open $summary a]
-  foreach marker $markers {
+  puts $out "round $round: [llength $markers] markers, [llength $trunk_markers] at a net with a non-default rule"
+  puts $out [join [marker_counts $markers] "\n"]
+  foreach marker $trunk_markers {
     lassign $marker type layer names
-    puts $out "round $round marker: $type on $layer, nets {$names}"
+    puts $out "  at a rule's net: $type on $layer, nets {$names}"
   }
+  set nets [reroute_nets $trunk_markers]
   if { [llength $nets] == 0 || $nets eq $previous } {
     puts $out "round $round: no signal net to route again, or the same nets as the round before"
     close $out
@@ -128,9 +163,5 @@ for { set round 0 } { $round < 2 && [llength $markers] > 0 } { incr round } {
 }
 
 set out [open $summary a]
-puts $out "markers left: [llength $markers]"
-foreach marker $markers {
-  lassign $marker type layer names
-  puts $out "  $type on $layer, nets {$names}"
-}
+puts $out "markers at a net with a non-default rule left: [llength [rule_markers $markers]]; all markers of the bare check: [llength $markers]"
 close $out

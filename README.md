@@ -141,7 +141,7 @@ the project's checks, report generator and view checks (`tests/checks`,
 | `make synth floorplan place cts route eco final` | the flow stages, each writing its own database; `final` is the filled GDS |
 | `make flow-final-reports` | utilization, Vt mix, timing and clock tree of the final database |
 | `make views` | hand-off views: GDS, LEF abstract, SS and FF Liberty, netlist, SPEF, SDC |
-| `make eco` | the ECO passes on the routed database: clock balance and timing repair on extracted parasitics, reroute of the touched nets |
+| `make eco` | the ECO passes on the routed database: clock balance and timing repair on extracted parasitics, reroute of the touched nets; then the router's checker over the whole block and a reroute of the nets its markers name (stage `route_check`) |
 | `make signoff` | the full flow, the scan flush, the views, `signoff run` in full (`SIGNOFF_FLAGS=--record` to record), then the project's checks |
 | `make project-checks` | insertion delay, skew, SLVT share and utilization against their limits |
 | `make ring-reads` | worst setup slack of each ring bank's read path; fails if an exception touches one |
