@@ -143,6 +143,7 @@ if { $clock_buffers == 0 && $removed_delays == 0 && [sta::worst_slack -max] >= 0
   puts $out "no violation and no clock leaf to delay: the routed database is kept as it is"
   close $out
   file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+  file mtime $::env(FLOW_OUT) [clock seconds]
   return
 }
 

@@ -136,7 +136,9 @@ set out [open $summary w]
 puts $out "database [file tail $::env(FLOW_IN)]"
 close $out
 set report [flow_report_file route_check_markers.rpt]
+# A copy keeps its source's date, older than this stage's stamp: make would run the stage again.
 file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+file mtime $::env(FLOW_OUT) [clock seconds]
 set markers [check_markers $::env(FLOW_OUT) $report]
 
 set previous {}
