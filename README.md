@@ -6,92 +6,85 @@ dimension 64, FP8 E4M3 inputs) attends to the 3x3x3 key cubes around it with
 an online softmax, and the engine returns BF16 rows bit-exact against the
 reference model in `model/`. It is hardened in ASAP7 at 1.125 GHz (889 ps at
 SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 73,100
-synthesized cells (74,419 placed and routed in run `release_6`) at the
+synthesized cells (74,422 placed and routed in run `release_7`) at the
 shipped array width of 16 products per cycle.
 
-![Routed design of run release_6, cells coloured by unit, with the legend](runs/flow/release_6_final_small.png)
+![Routed design of run release_7, cells coloured by unit, with the legend](runs/flow/release_7_final_small.png)
 
 The legend beside the picture names each unit's colour; the SRAM macros are
 drawn in their unit's colour, and grey cells are fill, taps, the clock tree
-and top-level logic (`scripts/layout_picture.tcl`, run `release_6`).
+and top-level logic (`scripts/layout_picture.tcl`, run `release_7`).
 
 ## Status
 
 **Not signed off; no release has been made.** The latest build is run
-`release_6`: a clean clone in a fresh folder with an empty build folder,
-synthesis through placement on commit 9c69a1a and the clock tree onwards on
-3533e06 (the stages' inputs are the same at every later commit), then
-`make signoff` on f37f489, which added only the views of this database. Every
-stage completed, the two ECO stages included, and `signoff run` judged the
-final database (`runs/records/release_6.rst`, `runs/signoff/release_6.txt`).
-Its verdict is FAIL on four checks:
+`release_7`: a clean clone in a fresh folder with an empty build folder and
+`make signoff SIGNOFF_FLAGS=--record`, synthesis through the ECO stages on
+commit 732349b and the new `route_check` stage onwards on ef0f4f8
+(`runs/records/release_7.rst`, `runs/signoff/release_7.txt`). Every stage
+completed. `signoff run` passed 25 checks and gave FAIL on three, none of
+them a fault of the design:
 
-- `routing`: one M5 spacing marker between the clock trunk's wide wire
-  (`clk_trunk_1`) and a softmax net at (124.07, 97.48) um, found by
-  sign-off's fresh run of the router's checker; the router itself counted no
-  marker after the detailed route and after both ECO routes. This is open;
-- `slack`, `drc` and `record` failed only on rows of `signoff/pending` that
-  the run made obsolete: every slack item passes (setup +58.0 ps at SS,
-  hold +3.1 ps at FF, the worst of every mode and corner), and DRC on the deck's
-  default windows has no marker outside the stock classes, nor on seeds 1
-  and 2. The slack and drc rows are removed. The `record` check passed
-  only because the run was made with `--record`, which wrote its figures
-  into the build's copy of `runs/signoff.csv`; that copy is not committed,
-  since the file is recorded from a passing run, so the `record` row stays;
+- `routing` and `record` failed only on rows of `signoff/pending` that the
+  run made obsolete ("nothing fails under the pending row"). The routing
+  check found no marker (release_6's M5 spacing marker at the clock trunk
+  is gone with the trunk rule's 0.072 um spacing), and the run recorded its
+  figures into `runs/signoff.csv`, which is committed from it. Both rows
+  are removed;
+- `rebuilt` compared the build's timing models with release_6's in
+  `views/`. The views of release_7 are committed (d8f98d8), and
+  `signoff run --only rebuilt,lock` on release_7's build with them passes;
 - `power` and `ir` are OPEN on `tool:` rows: sign-off 1.6d refuses the
   locked macro power, which is the specification's figure less the Liberty
   model's 3.2 mW and so below zero. The project's own stand-in
-  (`make ir-drop`, below) reads 2.85% on VDD and 2.52% on VSS.
+  (`make ir-drop`, below) reads 2.85% on VDD and 2.51% on VSS.
 
-The figures below come from release_6 unless another run is named; nothing
+The figures below come from release_7 unless another run is named; nothing
 after ab7d08b touches the RTL.
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +58.0 ps worst, at SS | release_6, sign-off `slack`; `runs/flow/release_6_timing.txt` |
-| hold at FF, SS, TT, func and shift | slack >= 0 | met everywhere; +3.1 ps worst, at FF | release_6, sign-off `slack` |
-| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 340.8 / 280.8 / 249.7 ps, extracted | release_6, `make project-checks` (`runs/flow/release_6_clock_tree.txt`) |
-| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 59.8 / 49.4 / 46.8 ps, extracted | release_6, `make project-checks` |
-| clock-pin slew at TT | <= 60 ps | 46.7 ps worst | release_6, sign-off `clocks` |
-| SLVT share of cells | <= 32% | 20.6% (15,313 of 74,419) | release_6 (`runs/flow/release_6_vt_mix.txt`) |
+| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +58.0 ps worst, at SS | release_7, sign-off `slack`; `runs/flow/release_7_timing.txt` |
+| hold at FF, SS, TT, func and shift | slack >= 0 | met everywhere; +2.5 ps worst, at FF | release_7, sign-off `slack` |
+| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 344.4 / 284.4 / 252.9 ps, extracted | release_7, `make project-checks` (`runs/flow/release_7_clock_tree.txt`) |
+| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 59.1 / 50.4 / 47.5 ps, extracted | release_7, `make project-checks` |
+| clock-pin slew at TT | <= 60 ps | 46.7 ps worst | release_7, sign-off `clocks` |
+| SLVT share of cells | <= 32% | 20.6% (15,313 of 74,422) | release_7 (`runs/flow/release_7_vt_mix.txt`) |
 | starting utilization | 46% | 45.8% (outline 277.2 x 207.9 um, 4:3) | floorplan stage, `make project-checks` |
 | die area | <= 57,700 um2 | 57,613 um2 | sign-off figure `die_area_um2` |
-| global-route overflow | 0 | 0 | release_6 |
-| detailed route | no marker | 0 router markers after 8 passes and after both ECO routes; 1 marker in sign-off's `routing` (open) | release_6 (`runs/flow/release_6_route.txt`, `runs/flow/release_6_eco.txt`) |
-| LVS | clean | `lvs` passes | release_6 |
-| DRC | no class beyond a stock block's | none on the default windows, none on seeds 1 and 2 | release_6, sign-off `drc`, `--seed 1` and `--seed 2` (`runs/signoff/release_6*.txt`) |
-| static IR drop per rail | <= 3% | sign-off: not computed (tool row); project stand-in: 2.85% VDD (19.97 mV), 2.52% VSS (17.61 mV) | release_6, `make ir-drop` (`runs/flow/release_6_ir_drop.txt`); open |
-| ring read paths, SS | one cycle, no exception | +480.5 ps at the worst bank (V bank 1); no exception touches them | release_6 (`runs/flow/release_6_ring_reads.txt`) |
-| interior query cube at width 32 | <= 14,500 cycles | 13,904 (27,648 at width 16) | `make bench-w32`, sign-off goal `cube_cycles_at_width_32` |
+| global-route overflow | 0 | 0 | release_7 |
+| detailed route | no marker | 0 router markers after 8 passes and after both ECO routes; sign-off `routing`: no marker | release_7 (`runs/flow/release_7_route.txt`, `runs/flow/release_7_eco.txt`) |
+| LVS | clean | `lvs` passes | release_7 |
+| DRC | no class beyond a stock block's | none on the default windows, none on seeds 1 and 2 | release_7, sign-off `drc`, `--seed 1` and `--seed 2` (`runs/signoff/release_7*.txt`) |
+| static IR drop per rail | <= 3% | sign-off: not computed (tool row); project stand-in: 2.85% VDD (19.97 mV), 2.51% VSS (17.60 mV) | release_7, `make ir-drop` (`runs/flow/release_7_ir_drop.txt`); open |
+| ring read paths, SS | one cycle, no exception | +480.6 ps at the worst bank (V bank 1); no exception touches them | release_7 (`runs/flow/release_7_ring_reads.txt`) |
+| interior query cube at width 32 | <= 14,500 cycles | 13,904 at width 32 (`make bench-w32`); 27,648 at width 16, which sign-off scales to 13,824 | `make bench-w32`, sign-off goal `cube_cycles_at_width_32` |
 | handoff, last K word to P at the PV array | <= 17 cycles | 13 | sign-off goal `bench_handoff_cycles` |
 | bit-exact against the model | all beats | every bench run passes on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
 | coverage, mutants | 90% lines and branches, 85% of mutants | 99.9% lines, 99.2% branches, 100% of mutants | sign-off `coverage`, `mutants` |
-| cells | about 50,000 (bar 100,000) | 73,143 synthesized; 74,419 placed and routed | sign-off `size`; `runs/flow/release_6_utilization.txt` |
-| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_6, sign-off `equiv`, `rtl` |
-| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_6, `make scan-flush` |
+| cells | about 50,000 (bar 100,000) | 73,143 synthesized; 74,422 placed and routed | sign-off `size`; `runs/flow/release_7_utilization.txt` |
+| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_7, sign-off `equiv`, `rtl` |
+| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_7, `make scan-flush` |
 
-What is closed on release_6: function and coverage, the throughput, latency
-and area goals, outline and utilization, global routing, LVS, equivalence and
-the rtl comparison on the routed netlist, setup and hold in every mode and
-corner, clock insertion delay, skew and slew, the Vt mix, the ring read
-paths, the scan chains, DRC on the default windows and on seeds 1 and 2,
-and the hand-off views
-(`views/`, equal to the ones built from this database, sign-off `rebuilt`;
-`make views-check` passes). `doc/report.rst` is generated from this run. What
-is open, each with a row in `signoff/pending`:
+What is closed on release_7: function and coverage, the throughput, latency
+and area goals, outline and utilization, global and detailed routing
+(sign-off `routing`), LVS, equivalence and the rtl comparison on the routed
+netlist, setup and hold in every mode and corner, clock insertion delay,
+skew and slew, the Vt mix, the ring read paths, the scan chains, DRC on the
+default windows and on seeds 1 and 2, and the hand-off views (`views/`,
+equal to the ones built from this database, `signoff run --only rebuilt`;
+`make views-check` passes). `doc/report.rst` is generated from this run.
+What is open, each with a row in `signoff/pending`:
 
-- routing: the one M5 spacing marker at the trunk's wide wire above. The
-  kit's M5 spacing table asks 0.072 um beside a wire wider than 0.025 um,
-  and the trunk's rule asks twice the minimum (0.048 um); the cause is not
-  confirmed and no fix has been built;
 - power and static IR drop: `tool:` rows, as above; the stand-in's figures
-  are the project's own analysis, not sign-off's;
-- `runs/signoff.csv` still holds release_1's figures, and is recorded from
-  the first passing run.
+  are the project's own analysis, not sign-off's.
+
+The insertion delay at SS leaves 5.6 ps to the limit of 350 ps, and the hold
+slack at FF is +2.5 ps; both are met, with little margin.
 
 The release run (a clean clone, `make signoff`, then `signoff run
-signoff/seguidilla_attn.toml --release`) has not been made, since the open
-items above would fail it.
+signoff/seguidilla_attn.toml --release`) has not been made: the `--release`
+bars allow nothing open, so the two `tool:` rows would fail it.
 
 ## Project checks and views
 
@@ -105,7 +98,7 @@ floorplan stage's `floorplan.txt`. `scripts/check_limits.py` fails on a missed
 limit and on any report it cannot read; `make check-test` (part of `make ci`)
 runs its tests in `tests/checks`. On release_2's excerpts it failed the skew
 at all three corners (96.7 / 88.5 / 84.5 ps); on release_5's and release_6's
-it passes all eight checks. `make ring-reads` reports the
+it passes all eight checks, and on release_7's too. `make ring-reads` reports the
 worst setup slack of each ring bank's read path and fails if an exception of
 either SDC touches one. `make ir-drop` is the project's stand-in for
 sign-off's IR check, which sign-off 1.6d does not run on the locked macro
