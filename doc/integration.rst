@@ -134,7 +134,7 @@ timing`_). The release's mean arrival at each corner is in ``doc/report.rst``
 their comment (see `Views`_).
 
 ``flow/tcl/cts.tcl`` builds a trunk of SLVT BUFx24 repeaters with wide
-wires (0.12 um on M4 and M5, 0.16 um on M6 and M7) and double spacing from
+wires (0.12 um on M4 and M5, 0.16 um on M6 and M7) and 0.072 um spacing from
 the ``clk`` pin east along the south strip and north
 to the centre of the logic. Below it, leaf clusters of up to 30 sinks within
 80 um are driven by SLVT clock buffers, with one tree behind each clock gate,
@@ -377,8 +377,8 @@ the chip grid are in ``doc/report.rst`` (Static IR drop); the chip grid keeps
 its own drop to the block's pins within that rest. Sign-off 1.6d does not run
 its IR check on the locked macro power (``signoff/pending``), so the report
 then gives the project's stand-in (``make ir-drop``), which feeds each rail
-at its M9 pins in the same way. On run release_6 it read 2.85% on VDD
-(19.97 mV) and 2.52% on VSS, which leaves the chip grid 1.0 mV on VDD and
+at its M9 pins in the same way. On run release_7 it read 2.85% on VDD
+(19.97 mV) and 2.51% on VSS, which leaves the chip grid 1.0 mV on VDD and
 3.4 mV on VSS.
 
 Macro power

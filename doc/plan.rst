@@ -1259,9 +1259,10 @@ with a non-default rule runs about 110 um east along the south strip and
 then north to the centre of the logic, where the roots of the tree sit. The
 trunk's northward leg moves to the side of the query buffer. The rule gives
 the trunk the second width of each layer's width table (0.12 um on M4 and M5,
-0.16 um on M6 and M7) and double spacing, because the kit allows no other
-width and its deck marks any M4 to M7 width that is an even multiple of the
-minimum. At the minimum width the trunk put the latest sink 33 ps later on
+0.16 um on M6 and M7), because the kit allows no other width and its deck
+marks any M4 to M7 width that is an even multiple of the minimum, and a
+spacing of 0.072 um, which each layer's spacing table asks beside a wire
+wider than the minimum. At the minimum width the trunk put the latest sink 33 ps later on
 the global routes of run release_6. Below the
 trunk, CTS builds leaf clusters of up to 30 sinks within 80 um with SLVT
 clock buffers and one tree behind each of the five clock
