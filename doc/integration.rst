@@ -377,7 +377,7 @@ the chip grid are in ``doc/report.rst`` (Static IR drop); the chip grid keeps
 its own drop to the block's pins within that rest. Sign-off 1.6d does not run
 its IR check on the locked macro power (``signoff/pending``), so the report
 then gives the project's stand-in (``make ir-drop``), which feeds each rail
-at its M9 pins in the same way. On run release_7 it read 2.85% on VDD
+at its M9 pins in the same way. On runs release_7 and release_8 it read 2.85% on VDD
 (19.97 mV) and 2.51% on VSS, which leaves the chip grid 1.0 mV on VDD and
 3.4 mV on VSS.
 

@@ -6,7 +6,7 @@ dimension 64, FP8 E4M3 inputs) attends to the 3x3x3 key cubes around it with
 an online softmax, and the engine returns BF16 rows bit-exact against the
 reference model in `model/`. It is hardened in ASAP7 at 1.125 GHz (889 ps at
 SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 73,100
-synthesized cells (74,422 placed and routed in run `release_7`) at the
+synthesized cells (74,422 placed and routed in run `release_8`) at the
 shipped array width of 16 products per cycle.
 
 ![Routed design of run release_7, cells coloured by unit, with the legend](runs/flow/release_7_final_small.png)
@@ -18,55 +18,52 @@ and top-level logic (`scripts/layout_picture.tcl`, run `release_7`).
 ## Status
 
 **Not signed off; no release has been made.** The latest build is run
-`release_7`: a clean clone in a fresh folder with an empty build folder and
-`make signoff SIGNOFF_FLAGS=--record`, synthesis through the ECO stages on
-commit 732349b and the new `route_check` stage onwards on ef0f4f8
-(`runs/records/release_7.rst`, `runs/signoff/release_7.txt`). Every stage
-completed. `signoff run` passed 25 checks and gave FAIL on three, none of
-them a fault of the design:
+`release_8`: a clean clone of commit bb0d005 in a fresh folder with an empty
+build folder, and one uninterrupted `make signoff SIGNOFF_FLAGS=--record`
+(`runs/records/release_8.rst`, `runs/signoff/release_8.txt`). Its verdict:
 
-- `routing` and `record` failed only on rows of `signoff/pending` that the
-  run made obsolete ("nothing fails under the pending row"). The routing
-  check found no marker (release_6's M5 spacing marker at the clock trunk
-  is gone with the trunk rule's 0.072 um spacing), and the run recorded its
-  figures into `runs/signoff.csv`, which is committed from it. Both rows
-  are removed;
-- `rebuilt` compared the build's timing models with release_6's in
-  `views/`. The views of release_7 are committed (d8f98d8), and
-  `signoff run --only rebuilt,lock` on release_7's build with them passes;
-- `power` and `ir` are OPEN on `tool:` rows: sign-off 1.6d refuses the
-  locked macro power, which is the specification's figure less the Liberty
-  model's 3.2 mW and so below zero. The project's own stand-in
-  (`make ir-drop`, below) reads 2.85% on VDD and 2.51% on VSS.
+    SIGNOFF OPEN seguidilla_attn (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, levels, faults, record
 
-The figures below come from release_7 unless another run is named; nothing
+Every check of the design passed. `power` and `ir` are OPEN on `tool:` rows
+of `signoff/pending`: sign-off 1.6d refuses the locked macro power, which is
+the specification's figure less the Liberty model's 3.2 mW and so below
+zero. The project's own stand-in (`make ir-drop`, below) reads 2.85% on VDD
+and 2.51% on VSS. DRC on seeds 1 and 2 passed as well, and the project's
+checks after the command passed.
+
+The build is deterministic: every stage report and the final database of
+release_8 are byte-for-byte the same as those of release_7 (which ran the
+same flow, in two parts), so the report excerpts under `runs/flow/` carry
+release_7's name and hold for both runs.
+
+The figures below come from release_8 (the same as release_7's) unless another run is named; nothing
 after ab7d08b touches the RTL.
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +58.0 ps worst, at SS | release_7, sign-off `slack`; `runs/flow/release_7_timing.txt` |
-| hold at FF, SS, TT, func and shift | slack >= 0 | met everywhere; +2.5 ps worst, at FF | release_7, sign-off `slack` |
-| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 344.4 / 284.4 / 252.9 ps, extracted | release_7, `make project-checks` (`runs/flow/release_7_clock_tree.txt`) |
-| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 59.1 / 50.4 / 47.5 ps, extracted | release_7, `make project-checks` |
-| clock-pin slew at TT | <= 60 ps | 46.7 ps worst | release_7, sign-off `clocks` |
-| SLVT share of cells | <= 32% | 20.6% (15,313 of 74,422) | release_7 (`runs/flow/release_7_vt_mix.txt`) |
+| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +58.0 ps worst, at SS | release_8, sign-off `slack`; `runs/flow/release_7_timing.txt` |
+| hold at FF, SS, TT, func and shift | slack >= 0 | met everywhere; +2.5 ps worst, at FF | release_8, sign-off `slack` |
+| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 344.4 / 284.4 / 252.9 ps, extracted | release_8, `make project-checks` (`runs/flow/release_7_clock_tree.txt`) |
+| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 59.1 / 50.4 / 47.5 ps, extracted | release_8, `make project-checks` |
+| clock-pin slew at TT | <= 60 ps | 46.7 ps worst | release_8, sign-off `clocks` |
+| SLVT share of cells | <= 32% | 20.6% (15,313 of 74,422) | release_8 (`runs/flow/release_7_vt_mix.txt`) |
 | starting utilization | 46% | 45.8% (outline 277.2 x 207.9 um, 4:3) | floorplan stage, `make project-checks` |
 | die area | <= 57,700 um2 | 57,613 um2 | sign-off figure `die_area_um2` |
-| global-route overflow | 0 | 0 | release_7 |
-| detailed route | no marker | 0 router markers after 8 passes and after both ECO routes; sign-off `routing`: no marker | release_7 (`runs/flow/release_7_route.txt`, `runs/flow/release_7_eco.txt`) |
-| LVS | clean | `lvs` passes | release_7 |
-| DRC | no class beyond a stock block's | none on the default windows, none on seeds 1 and 2 | release_7, sign-off `drc`, `--seed 1` and `--seed 2` (`runs/signoff/release_7*.txt`) |
-| static IR drop per rail | <= 3% | sign-off: not computed (tool row); project stand-in: 2.85% VDD (19.97 mV), 2.51% VSS (17.60 mV) | release_7, `make ir-drop` (`runs/flow/release_7_ir_drop.txt`); open |
-| ring read paths, SS | one cycle, no exception | +480.6 ps at the worst bank (V bank 1); no exception touches them | release_7 (`runs/flow/release_7_ring_reads.txt`) |
+| global-route overflow | 0 | 0 | release_8 |
+| detailed route | no marker | 0 router markers after 8 passes and after both ECO routes; sign-off `routing`: no marker | release_8 (`runs/flow/release_7_route.txt`, `runs/flow/release_7_eco.txt`) |
+| LVS | clean | `lvs` passes | release_8 |
+| DRC | no class beyond a stock block's | none on the default windows, none on seeds 1 and 2 | release_8, sign-off `drc`, `--seed 1` and `--seed 2` (`runs/signoff/release_8*.txt`) |
+| static IR drop per rail | <= 3% | sign-off: not computed (tool row); project stand-in: 2.85% VDD (19.97 mV), 2.51% VSS (17.60 mV) | release_8, `make ir-drop` (`runs/flow/release_7_ir_drop.txt`); open |
+| ring read paths, SS | one cycle, no exception | +480.6 ps at the worst bank (V bank 1); no exception touches them | release_8 (`runs/flow/release_7_ring_reads.txt`) |
 | interior query cube at width 32 | <= 14,500 cycles | 13,904 at width 32 (`make bench-w32`); 27,648 at width 16, which sign-off scales to 13,824 | `make bench-w32`, sign-off goal `cube_cycles_at_width_32` |
 | handoff, last K word to P at the PV array | <= 17 cycles | 13 | sign-off goal `bench_handoff_cycles` |
 | bit-exact against the model | all beats | every bench run passes on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
 | coverage, mutants | 90% lines and branches, 85% of mutants | 99.9% lines, 99.2% branches, 100% of mutants | sign-off `coverage`, `mutants` |
 | cells | about 50,000 (bar 100,000) | 73,143 synthesized; 74,422 placed and routed | sign-off `size`; `runs/flow/release_7_utilization.txt` |
-| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_7, sign-off `equiv`, `rtl` |
-| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_7, `make scan-flush` |
+| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_8, sign-off `equiv`, `rtl` |
+| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_8, `make scan-flush` |
 
-What is closed on release_7: function and coverage, the throughput, latency
+What is closed on release_8: function and coverage, the throughput, latency
 and area goals, outline and utilization, global and detailed routing
 (sign-off `routing`), LVS, equivalence and the rtl comparison on the routed
 netlist, setup and hold in every mode and corner, clock insertion delay,
@@ -98,7 +95,7 @@ floorplan stage's `floorplan.txt`. `scripts/check_limits.py` fails on a missed
 limit and on any report it cannot read; `make check-test` (part of `make ci`)
 runs its tests in `tests/checks`. On release_2's excerpts it failed the skew
 at all three corners (96.7 / 88.5 / 84.5 ps); on release_5's and release_6's
-it passes all eight checks, and on release_7's too. `make ring-reads` reports the
+it passes all eight checks, and on release_7's and release_8's too. `make ring-reads` reports the
 worst setup slack of each ring bank's read path and fails if an exception of
 either SDC touches one. `make ir-drop` is the project's stand-in for
 sign-off's IR check, which sign-off 1.6d does not run on the locked macro
