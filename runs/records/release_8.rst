@@ -30,6 +30,18 @@ of 36, the four-state reset check and the width-32 bench (13,904 cycles)
 passed. ``make views-check`` passed; sizes and checksums of the views are
 in ``runs/views/release_8.txt``.
 
+Release bars
+------------
+
+``signoff run --release`` on this build, with its own ``--out``
+(``runs/signoff/release_8_release.txt``, about 30 minutes)::
+
+    SIGNOFF FAIL seguidilla_attn (not signed off): 28 passed; failed: power, ir; not applicable: frozen, antenna, levels, faults
+
+Under the release bars nothing may stay open, so the two ``tool:`` rows
+fail; ``record`` passed by comparing the run's figures with
+``runs/signoff.csv``. Every other check passed as in the full run.
+
 Same as release_7
 -----------------
 

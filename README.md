@@ -79,9 +79,11 @@ What is open, each with a row in `signoff/pending`:
 The insertion delay at SS leaves 5.6 ps to the limit of 350 ps, and the hold
 slack at FF is +2.5 ps; both are met, with little margin.
 
-The release run (a clean clone, `make signoff`, then `signoff run
-signoff/seguidilla_attn.toml --release`) has not been made: the `--release`
-bars allow nothing open, so the two `tool:` rows would fail it.
+`signoff run signoff/seguidilla_attn.toml --release` on release_8's build
+(`runs/signoff/release_8_release.txt`) gave SIGNOFF FAIL with 28 checks
+passed, `record` among them (the figures equal `runs/signoff.csv`), and only
+`power` and `ir` failed: the release bars allow nothing open, and the two
+`tool:` rows stop there. No release has been made.
 
 ## Project checks and views
 
