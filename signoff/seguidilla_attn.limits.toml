@@ -3,8 +3,9 @@
 # paths, modes and SDC files live there.
 kind = "block"
 kit = "asap7"
-# Planned size about 50,000 cells; the bar is twice that, since synthesis settings
-# alone move the count by half.
+# The statement of work estimates about 50,000 cells. At the shipped array width of
+# 16, the nearest to that estimate in the accepted range of 16 to 48, the design
+# synthesizes to about 73,000 cells (about 92,000 at 32). The bar stays at 100,000.
 cells = 100000
 
 [limits]
@@ -15,16 +16,14 @@ top_layer = "M7"                     # signals on M1 to M7
 top_supply_layer = "M9"              # M8 and M9 carry power
 
 # Macro power for the IR-drop analysis. The specification assumes 2.0 mW for each
-# 256x256 ring bank, 1.0 mW for the query buffer and 1.2 mW for the output buffer.
-# Sign-off adds these figures to the power that each macro's Liberty model gives at
-# the workload's activity. The kit's models give every one of these macros the same
-# power: 1.345 pJ on each clock edge and 128.9 uW of leakage, about 3.2 mW with its
-# clock running at 1.125 GHz. The figures below are the specification's less 3.2 mW,
-# so that each macro draws the specification's power; power/instances.tsv shows it.
-[power.macro_mw]
-fakeram7_256x256 = -1.2              # K and transposed-V ring banks: 2.0 mW in all
-fakeram7_64x256 = -2.2               # query buffer: 1.0 mW in all
-fakeram_256x128 = -2.0               # output buffer: 1.2 mW in all
+# 256x256 ring bank, 1.0 mW for the query buffer and 1.2 mW for the output buffer,
+# 18.2 mW for the ten macros. Sign-off adds power.macro_mw to the power that each
+# macro's Liberty model gives at the workload's activity, and takes only figures
+# above zero. The kit's models give each of these macros 3.16 to 3.20 mW at the
+# workload's activity (1.345 pJ on each clock edge and 128.9 uW of leakage), above
+# every figure of the specification, so nothing is added: the drop is judged at the
+# models' macro power, about 31.8 mW for the ten macros. The load is heavier than
+# the specification's, so a drop within the limit here is within it there too.
 
 # Clocks. Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C; APB 100 MHz;
 # scan shift at 200 MHz. Uncertainty 25 ps setup, 8 ps hold.
