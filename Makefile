@@ -278,7 +278,7 @@ ci: model-test verify bench-w32 xcheck flow-ci check-test
 #                        SLVT <= 32% of cells, starting utilization 46% +/- 0.5 point;
 #                        fails on a missed limit or a report it cannot read
 #   make check-test      the checks' own tests (tests/checks, inputs in tests/cases/checks) and the
-#                        IR drop check's (tests/ir_drop, on a small block built in the test)
+#                        IR drop estimate's (tests/ir_drop, on a small block built in the test)
 #
 # The floorplan report is written by the floorplan stage along with 2_2_floorplan.odb.
 # The result is also written to $(FLOW_REPORTS)/project_checks.txt.
@@ -293,31 +293,33 @@ project-checks: scripts/check_limits.py $(FLOW_REPORTS)/final_clock_tree.txt $(F
 check-test:
 	python3 -m pytest tests/checks tests/ir_drop -q
 
-# Static IR drop per rail, a stand-in for sign-off's ir check (flow/tcl/ir_drop.tcl)
+# Static IR drop per rail, a grid-planning estimate (flow/tcl/ir_drop.tcl)
 #
-#   make ir-drop         worst static drop of VDD and VSS on the final database at TT, 0.7 V,
-#                        at most 3% each; fails on a rail over the limit and on any input it
-#                        cannot read (power table, instance without power, open rail)
+#   make ir-estimate     worst static drop of VDD and VSS on a database at TT, 0.7 V, against 3%
+#                        each; fails on a rail over the limit and on any input it cannot read
+#                        (power table, instance without power, open rail)
 #
-# IR_POWER is the power/instances.tsv of sign-off's power check on the same database. Each macro
-# draws the specification's figure; IR_MACRO_MODE=add adds the figure to the table's macro power
-# instead (the power sign-off 1.6d used with the limits of run release_2). The target builds
-# nothing: the final database has to exist. The report is
-# $(FLOW_REPORTS)/final_ir_drop.txt, with the node voltages of each rail beside it. On a database
-# of another build, for example:
-#   make ir-drop FLOW_BUILD=/path/to/build FLOW_THREADS=4 IR_POWER=/path/to/signoff/power/instances.tsv
+# Sign-off's ir check is the drop that counts; this estimate is for judging a grid change on a
+# placed or routed database before a full run, and is not part of make signoff. IR_POWER is the
+# power/instances.tsv of sign-off's power check on an earlier run. IR_MACRO_MODE=table (the
+# default) gives each macro the table's power, as sign-off does; replace gives it the
+# specification's figure and add the table's plus that figure. IR_DB is the database (the final
+# one by default); the target builds nothing. The report is $(FLOW_REPORTS)/ir_estimate.txt, with
+# the node voltages of each rail beside it. On a database of another build, for example:
+#   make ir-estimate FLOW_BUILD=/path/to/build FLOW_THREADS=4 IR_POWER=/path/to/signoff/power/instances.tsv
 IR_POWER ?= $(SIGNOFF_OUT)/full/power/instances.tsv
-IR_MACRO_MODE ?= replace
+IR_MACRO_MODE ?= table
+IR_DB ?= $(FLOW_FINAL)
 
-.PHONY: ir-drop
-ir-drop:
+.PHONY: ir-estimate
+ir-estimate:
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	@echo "flow report: final_ir_drop"
-	@$(FLOW_ENV) FLOW_IN=$(abspath $(FLOW_FINAL)) IR_POWER=$(abspath $(IR_POWER)) IR_MACRO_MODE=$(IR_MACRO_MODE) \
-		REPORT_OUT=$(abspath $(FLOW_REPORTS)/final_ir_drop.txt) \
-		$(OPENROAD_RUN) $(abspath flow/tcl/ir_drop.tcl) > $(FLOW_LOGS)/report_final_ir_drop.log 2>&1 \
-		|| { tail -n 30 $(FLOW_LOGS)/report_final_ir_drop.log; exit 1; }
-	@cat $(FLOW_REPORTS)/final_ir_drop.txt
+	@echo "flow report: ir_estimate"
+	@$(FLOW_ENV) FLOW_IN=$(abspath $(IR_DB)) IR_POWER=$(abspath $(IR_POWER)) IR_MACRO_MODE=$(IR_MACRO_MODE) \
+		REPORT_OUT=$(abspath $(FLOW_REPORTS)/ir_estimate.txt) \
+		$(OPENROAD_RUN) $(abspath flow/tcl/ir_drop.tcl) > $(FLOW_LOGS)/ir_estimate.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/ir_estimate.log; exit 1; }
+	@cat $(FLOW_REPORTS)/ir_estimate.txt
 
 # ------------------------------------------------------------------------------
 # End of project checks
@@ -344,7 +346,6 @@ report:
 	@test -n "$(RUN)" || { echo "report: name the run, as in make report RUN=release_3"; exit 1; }
 	python3 scripts/write_report.py --run $(RUN) $(if $(COMMIT),--commit $(COMMIT)) \
 		--flow-reports $(FLOW_REPORTS) --signoff $(REPORT_SIGNOFF) --bench-w32 $(REPORT_BENCH_W32) \
-		--ir-standin $(FLOW_REPORTS)/final_ir_drop.txt \
 		--design design.json --limits signoff/seguidilla_attn.limits.toml --out $(REPORT_OUT)
 
 report-test:
@@ -357,8 +358,7 @@ ci: report-test
 # ------------------------------------------------------------------------------
 
 # Full sign-off from a clean checkout: every level to GDS, the hand-off views (which sign-off's
-# rebuilt check compares with views/), the command, and the project's own checks (the IR drop
-# stand-in reads the power table that the command's power check writes)
+# rebuilt check compares with views/), the command, and the project's own checks
 .PHONY: signoff
 # The project's checks run after the command, whatever its verdict, and either failing fails the target.
 # SIGNOFF_FLAGS passes flags to the command, as in make signoff SIGNOFF_FLAGS=--record.
@@ -366,7 +366,7 @@ SIGNOFF_FLAGS ?=
 signoff: final views scan-flush xcheck bench-w32
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=$$?; \
-	$(MAKE) -k --no-print-directory project-checks ring-reads ir-drop || status=1; \
+	$(MAKE) -k --no-print-directory project-checks ring-reads || status=1; \
 	exit $$status
 
 # The README's picture, the small copy that the picture rule writes beside the layout picture

@@ -1,13 +1,14 @@
-# Static IR drop per rail at the typical corner, on the final database
+# Static IR drop per rail at the typical corner: a grid-planning estimate
 #
-# A stand-in for sign-off's ir check, which sign-off 1.6d does not run on the locked macro power
-# (signoff/pending). The limit is doc/plan.rst's: at most 3% of 0.7 V (21 mV) on each rail.
+# Sign-off's ir check gives the drop that counts. This estimate judges a grid change on a placed or
+# routed database before a full run, with the instance power of an earlier sign-off run. The
+# limit is doc/plan.rst's: at most 3% of 0.7 V (21 mV) on each rail.
 #
 # Power: each instance draws the total of its row in a power table (IR_POWER, the power/instances.tsv
-# of sign-off's power check on the same database: instance, cell, internal_w, switching_w,
-# leakage_w, total_w). Each macro draws the specification's figure instead (doc/plan.rst, Power
-# grid), by master. With IR_MACRO_MODE=add the figure is added to the macro's row, which is the
-# power that sign-off 1.6d used with the limits of run release_2.
+# of sign-off's power check: instance, cell, internal_w, switching_w, leakage_w, total_w). With
+# IR_MACRO_MODE=table (the default) each macro draws its row too, as in sign-off. With replace it
+# draws the specification's figure instead (doc/plan.rst, Power grid), by master; with add the
+# figure is added to the macro's row.
 #
 # No Liberty is read: with Liberty in the session, analyze_power_grid adds OpenSTA's own power
 # of every instance (default activity, 206 mW at TT with the functional SDC on run release_5's
@@ -69,13 +70,13 @@ proc ir_stop { {not_analysed ""} } {
   error "ir_drop: FAIL (report in $::report)"
 }
 
-set mode [expr { [info exists ::env(IR_MACRO_MODE)] ? $::env(IR_MACRO_MODE) : "replace" }]
-if { $mode ni {replace add} } {
-  ir_fail "IR_MACRO_MODE is '$mode', not replace or add"
+set mode [expr { [info exists ::env(IR_MACRO_MODE)] ? $::env(IR_MACRO_MODE) : "table" }]
+if { $mode ni {table replace add} } {
+  ir_fail "IR_MACRO_MODE is '$mode', not table, replace or add"
 }
 set table [expr { [info exists ::env(IR_POWER)] ? $::env(IR_POWER) : "" }]
 
-ir_line "Static IR drop per rail at TT, $supply V; a stand-in for sign-off's ir check"
+ir_line "Static IR drop per rail at TT, $supply V; a grid-planning estimate, not sign-off's ir check"
 ir_line "database     $::env(FLOW_IN)"
 ir_line "power table  $table"
 if { ![file isfile $::env(FLOW_IN)] } {
@@ -271,6 +272,13 @@ foreach inst [$block getInsts] {
   }
   set power [dict get $watts $name]
   if { [[$inst getMaster] isBlock] } {
+    dict incr macro_counts $master
+    if { $mode eq "table" } {
+      set macro_total [expr { $macro_total + $power }]
+      set total [expr { $total + $power }]
+      set_pdnsim_inst_power -inst [$inst getName] -power $power
+      continue
+    }
     if { ![dict exists $macro_mw $master] } {
       ir_fail "no specification figure for macro $name ($master)"
       continue
@@ -278,7 +286,6 @@ foreach inst [$block getInsts] {
     set figure [expr { [dict get $macro_mw $master] * 1e-3 }]
     set power [expr { $mode eq "add" ? $power + $figure : $figure }]
     set macro_total [expr { $macro_total + $power }]
-    dict incr macro_counts $master
   }
   set total [expr { $total + $power }]
   set_pdnsim_inst_power -inst [$inst getName] -power $power
@@ -296,10 +303,15 @@ if { $extra > 0 } {
 
 set macro_text {}
 dict for {master count} $macro_counts {
-  lappend macro_text "$count x $master [dict get $macro_mw $master] mW"
+  if { $mode eq "table" } {
+    lappend macro_text "$count x $master"
+  } elseif { [dict exists $macro_mw $master] } {
+    lappend macro_text "$count x $master [dict get $macro_mw $master] mW"
+  }
 }
-ir_line [format "macro power  %.2f mW, %s: %s" [expr { $macro_total * 1e3 }] \
-  [expr { $mode eq "add" ? "the table's plus the specification's figure" : "the specification's figure" }] \
+set macro_source [dict get {table "the table's" replace "the specification's figure" \
+  add "the table's plus the specification's figure"} $mode]
+ir_line [format "macro power  %.2f mW, %s: %s" [expr { $macro_total * 1e3 }] $macro_source \
   [join $macro_text {, }]]
 ir_line [format "total power  %.2f mW (standard cells %.2f mW), %d instances" [expr { $total * 1e3 }] \
   [expr { ($total - $macro_total) * 1e3 }] [dict size $used]]

@@ -43,13 +43,13 @@ def open_block(tmp_path_factory):
 
 
 def run(build, table, mode=None):
-    """make ir-drop on the build folder; the result and the report's text ('' when there is none)."""
-    command = ["make", "--no-print-directory", "-C", ROOT, "ir-drop", "FLOW_BUILD=%s" % build,
+    """make ir-estimate on the build folder; the result and the report's text ('' when there is none)."""
+    command = ["make", "--no-print-directory", "-C", ROOT, "ir-estimate", "FLOW_BUILD=%s" % build,
                "FLOW_HOME=%s" % FLOW_HOME, "FLOW_THREADS=2", "IR_POWER=%s" % table]
     if mode:
         command.append("IR_MACRO_MODE=%s" % mode)
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
-    report = build / "pnr" / "reports" / "final_ir_drop.txt"
+    report = build / "pnr" / "reports" / "ir_estimate.txt"
     return result, report.read_text() if report.is_file() else ""
 
 
@@ -62,7 +62,7 @@ def rails(report):
 
 
 def test_good_table_passes(block):
-    result, report = run(block, case("power_good.tsv"))
+    result, report = run(block, case("power_good.tsv"), mode="replace")
     assert result.returncode == 0, result.stdout + result.stderr
     assert report.endswith("ir drop: PASS\n"), report
     found = rails(report)
@@ -77,6 +77,21 @@ def test_good_table_passes(block):
     # The macro draws the specification's 1.0 mW, not the table's 3.16 mW.
     assert "macro power  1.00 mW, the specification's figure: 1 x fakeram7_64x256 1.0 mW" in report
     assert "total power  1.48 mW (standard cells 0.48 mW), 49 instances" in report
+
+
+def test_macro_draws_the_table_by_default(block):
+    result, report = run(block, case("power_good.tsv"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "a grid-planning estimate, not sign-off's ir check" in report, report
+    assert "macro power  3.16 mW, the table's: 1 x fakeram7_64x256" in report, report
+    assert "total power  3.64 mW (standard cells 0.48 mW), 49 instances" in report, report
+
+
+def test_unknown_macro_mode_fails(block):
+    result, report = run(block, case("power_good.tsv"), mode="spec")
+    assert result.returncode != 0, report
+    assert "FAIL  IR_MACRO_MODE is 'spec', not table, replace or add" in report, report
+    assert not rails(report), report
 
 
 def test_macro_figure_added_to_the_table(block):
