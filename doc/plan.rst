@@ -1299,9 +1299,13 @@ Power grid
 
 The static drop budget is 3% per rail at the typical corner, which is 21 mV
 of 0.7 V on each of VDD and VSS. The block is flat, so the whole budget
-applies at this level. The analysis adds 2.0 mW for each fakeram7_256x256,
-1.0 mW for the query buffer and 1.2 mW for the output buffer (18.2 mW in
-total) to the power of the workload run.
+applies at this level. The specification assumes 2.0 mW for each
+fakeram7_256x256, 1.0 mW for the query buffer and 1.2 mW for the output
+buffer (18.2 mW for the ten macros). The analysis takes the workload run's
+power with each macro at its Liberty model's figure, 3.16 to 3.20 mW (about
+31.8 mW for the ten), which is above every assumed figure, so nothing is
+added: the drop is judged at a load heavier than the specification's, and a
+drop within the budget there is within it at the assumed figures too.
 
 M1 and M2 carry the follow-pin rails. M5, M6 and M7 straps stand every
 10.8 um, and an M8 and M9 mesh at 21.6 um carries the current to the M9

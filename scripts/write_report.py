@@ -2,7 +2,7 @@
 """Writes doc/report.rst, the short report of the statement of work, from a release run's outputs.
 
     scripts/write_report.py --run NAME [--commit SHA] [--flow-reports DIR] [--signoff DIR]
-                            [--bench-w32 DIR] [--ir-standin FILE] [--out FILE]
+                            [--bench-w32 DIR] [--design FILE] [--limits FILE] [--out FILE]
 
 Inputs (defaults as the Makefile's report target passes them):
 
@@ -19,17 +19,20 @@ Inputs (defaults as the Makefile's report target passes them):
   --design        design.json, for the number of bench runs
   --limits        the locked limits (signoff/seguidilla_attn.limits.toml), for the goals' bounds and
                   the IR-drop limit (limits.ir_drop_pct)
-  --ir-standin    the report of the project's IR stand-in, make ir-drop (flow/tcl/ir_drop.tcl writes
-                  build/flow/pnr/reports/final_ir_drop.txt); read only when sign-off's ir check stopped,
-                  then parsed strictly (parse_ir_standin) and given as the project's figure, not sign-off's
+
+Sign-off's power check gives each macro the power of its Liberty model at the workload's activity,
+and its ir check judges the static IR drop at that power. The power section sets each macro's row
+of power/instances.tsv against the specification's figure (MACRO_SPEC, doc/plan.rst, Power grid)
+and judges that none is below it, so that the IR drop is judged at a load no lighter than the
+specification's; it checks the ten rows' sum against sign-off's figure macro_power_mw, and the
+IR section states the macro power the drop was judged at and checks the IR logs' total power
+against sign-off's figure power_mw.
 
 A sign-off check that did not run to its end (status 'error', or an item in status 'error') is
 stated as such in the sections that read it, quoting the text of its items in status 'error'; its
 figures are not read, and the summary gives its rows a status that is not a pass. The power
-section then still gives each macro's power from power/instances.tsv, which is the Liberty
-model's without the specification's adjustment, and the IR section reads no log; with
---ir-standin it gives the stand-in's drops under their own title, and its summary rows have the
-status 'stand-in pass' or 'stand-in fail', never a plain pass.
+section then still gives each macro's Liberty power from power/instances.tsv against the
+specification's figure, and gives no total power; the IR section reads no log and gives no drop.
 
 Every figure of the report names the run and the commit given (the commit defaults to
 'git rev-parse --short HEAD'). A missing input, a missing figure or item, a line or a text
@@ -64,14 +67,17 @@ SLVT_MAX_PCT = 32.0
 SHIPPED_WIDTH = 16
 WIDE_WIDTH = 32
 
-# The specification's macro power (doc/plan.rst, Power grid; signoff/seguidilla_attn.limits.toml,
-# power.macro_mw): master -> (mW, use, instances)
+# The specification's macro power (doc/plan.rst, Power grid), 18.2 mW for the ten macros; sign-off's
+# power and IR analysis is to give each macro at least this figure: master -> (mW, use, instances)
 MACRO_SPEC = {
     "fakeram7_256x256": (2.0, "ring bank", 8),
     "fakeram7_64x256": (1.0, "query buffer", 1),
     "fakeram_256x128": (1.2, "output buffer", 1),
 }
-MACRO_TOLERANCE = 0.05
+MACRO_SPEC_MW = sum(spec * instances for spec, _, instances in MACRO_SPEC.values())
+# A macro's power within this of its figure (mW) counts as at the figure; it covers the floating-point
+# error of converting the power table's watts to milliwatts
+MACRO_EPSILON_MW = 1e-9
 
 # Supply rails of the block
 RAILS = ("VDD", "VSS")
@@ -442,192 +448,6 @@ def parse_ir_log(path, rail):
         raise InputError("%s %s: the analysis did not finish" % (what, path))
     result = {name: to_number(found[name], "%s %s %s" % (what, path, name)) for name in IR_LOG_FIELDS if name != "net"}
     return result
-
-
-# IR stand-in (flow/tcl/ir_drop.tcl, make ir-drop): its report final_ir_drop.txt
-SI_TITLE = re.compile(r"^Static IR drop per rail at TT, (%s) V; a stand-in for sign-off's ir check$" % NUMBER)
-# The lines that the script writes before its rail lines, in their order; supply is one line per rail.
-SI_HEAD = [
-    ("database", re.compile(r"^database     (\S+)$")),
-    ("table", re.compile(r"^power table(?:  (\S+))?$")),
-    ("supply", re.compile(r"^supply       (\S+) fed at (\d+) block pin shapes on (\S+)$")),
-    ("resistance", re.compile(r"^resistance   ohm/sq and ohm/cut: (.+)$")),
-    ("macro", re.compile(r"^macro power  (%s) mW, (the specification's figure|the table's plus the "
-                         r"specification's figure): (.+)$" % NUMBER)),
-    ("total", re.compile(r"^total power  (%s) mW \(standard cells (%s) mW\), (\d+) instances$" % (NUMBER, NUMBER))),
-    ("solver", re.compile(r"^solver       analyze_power_grid with the table's power only \(no Liberty in the "
-                          r"session\)$")),
-]
-SI_MACRO = re.compile(r"^(\d+) x (\S+) (%s) mW$" % NUMBER)
-SI_RAIL = re.compile(r"^(PASS|FAIL)  (\S+)  worst drop (%s) mV  (%s)%%  limit (%s)%% \((%s) mV\); worst node "
-                     r"(.+) (\S+) at \((%s), (%s)\) um on (\S+)$" % ((NUMBER,) * 6))
-SI_FAIL = re.compile(r"^FAIL  (\S.*)$")
-SI_NOT_ANALYSED = re.compile(r"^not analysed: (\S.*)$")
-SI_VERDICT = re.compile(r"^ir drop: (PASS|FAIL)$")
-
-
-def parse_ir_standin(path, goals):
-    """The report of the project's IR stand-in (make ir-drop, flow/tcl/ir_drop.tcl).
-
-    Every line must be one that the script writes, in its order: the title, the head lines (a failing
-    report may end them early), one result line per rail, the failures ('FAIL  text'), at most one
-    'not analysed:' line and the verdict 'ir drop: PASS' or 'ir drop: FAIL' as the last line. The
-    verdict must agree with the lines above it, each rail of RAILS has a supply line and a result
-    line at most once (both in a passing report), the limit is the limits file's ir_drop_pct, and
-    the macro power is the specification's figure of each macro (MACRO_SPEC)."""
-    what = "IR stand-in report"
-    lines = [line.rstrip() for line in read_text(path, what).splitlines()]
-    match = SI_TITLE.match(lines[0])
-    if not match:
-        raise unparsed(what, path, 1, lines[0])
-    found = {"path": path, "supply_v": to_number(match.group(1), "%s %s line 1" % (what, path)), "supplies": {},
-             "rails": {}, "failures": [], "not_analysed": None, "verdict": None}
-    if found["supply_v"] <= 0:
-        raise InputError("%s %s line 1: supply %s V is not above 0" % (what, path, match.group(1)))
-    stage = 0                     # index into SI_HEAD of the next head line
-    for number, line in enumerate(lines[1:], 2):
-        if found["verdict"] is not None:
-            raise InputError("%s %s line %d: a line after the verdict: '%s'" % (what, path, number, line))
-        match = SI_VERDICT.match(line)
-        if match:
-            found["verdict"] = match.group(1)
-            continue
-        if found["not_analysed"] is not None:
-            raise unparsed(what, path, number, line)
-        match = SI_NOT_ANALYSED.match(line)
-        if match:
-            found["not_analysed"] = match.group(1)
-            continue
-        match = SI_RAIL.match(line)
-        if match and not found["failures"] and stage == len(SI_HEAD):
-            rail = match.group(2)
-            if rail not in RAILS:
-                raise InputError("%s %s line %d: rail %s is not one of %s" % (what, path, number, rail, ", ".join(RAILS)))
-            if rail in found["rails"]:
-                raise InputError("%s %s line %d: second result line of %s" % (what, path, number, rail))
-            where = "line %d" % number
-            values = [to_number(match.group(index), "%s %s %s" % (what, path, where)) for index in (3, 4, 5, 6)]
-            millivolts, percent, limit, limit_mv = values
-            volts = found["supply_v"]
-            if abs(100.0 * millivolts / (1e3 * volts) - percent) > 0.006:
-                raise InputError("%s %s %s: %s drop %.2f%% is not %.2f mV of %g V" % (what, path, where, rail, percent,
-                                                                                     millivolts, volts))
-            if abs(limit * volts * 10.0 - limit_mv) > 0.051:
-                raise InputError("%s %s %s: limit %g%% is not %.1f mV of %g V" % (what, path, where, limit, limit_mv,
-                                                                                 volts))
-            if limit != goals["ir_drop_pct"]:
-                raise InputError("%s %s %s: limit %g%%, the limits file ir_drop_pct %g%%"
-                                 % (what, path, where, limit, goals["ir_drop_pct"]))
-            if (match.group(1) == "PASS") != (percent <= limit):
-                raise InputError("%s %s %s: %s says %s for %.2f%% against the limit %g%%"
-                                 % (what, path, where, rail, match.group(1), percent, limit))
-            found["rails"][rail] = {"rail": rail, "percent": percent, "limit": limit, "millivolts": millivolts,
-                                    "average_mv": None,
-                                    "where": "%s pin %s at (%s, %s) um on %s"
-                                             % (literal(match.group(7)), match.group(8), match.group(9),
-                                                match.group(10), match.group(11)),
-                                    "status": match.group(1).lower(), "supply": volts, "source": path}
-            continue
-        match = SI_FAIL.match(line)
-        if match:
-            found["failures"].append(match.group(1))
-            continue
-        if found["failures"] or found["rails"]:
-            raise unparsed(what, path, number, line)
-        # A head line: the next one in order, or another supply line
-        if stage > 0 and SI_HEAD[stage - 1][0] == "supply":
-            match = SI_HEAD[stage - 1][1].match(line)
-            if match:
-                stage -= 1
-        if stage == len(SI_HEAD):
-            raise unparsed(what, path, number, line)
-        name, pattern = SI_HEAD[stage]
-        match = pattern.match(line)
-        if not match:
-            raise unparsed(what, path, number, line)
-        stage += 1
-        if name == "supply":
-            rail = match.group(1)
-            if rail not in RAILS or rail in found["supplies"]:
-                raise InputError("%s %s line %d: supply line of %s, which is %s" % (
-                    what, path, number, rail, "given twice" if rail in found["supplies"] else
-                    "not one of " + ", ".join(RAILS)))
-            found["supplies"][rail] = "%s block pin shapes on %s" % (match.group(2), match.group(3))
-        elif name == "macro":
-            found["macro_mw"] = macro_power_standin(what, path, number, match)
-        elif name == "total":
-            total, cells = (to_number(match.group(index), "%s %s line %d" % (what, path, number)) for index in (1, 2))
-            if "macro_mw" not in found or abs(total - cells - found["macro_mw"]) > 0.011:
-                raise InputError("%s %s line %d: total %.2f mW less standard cells %.2f mW is not the macro power"
-                                 % (what, path, number, total, cells))
-            found["total_mw"], found["cell_mw"], found["instances"] = total, cells, int(match.group(3))
-        else:
-            found[name] = match.group(1) if pattern.groups else line
-    if found["verdict"] is None:
-        raise InputError("%s %s: no verdict line 'ir drop: PASS' or 'ir drop: FAIL' at its end" % (what, path))
-    # The verdict against the lines above it
-    missing = [rail for rail in RAILS if rail not in found["rails"]]
-    failed = [rail for rail, row in found["rails"].items() if row["status"] == "fail"]
-    if found["verdict"] == "PASS":
-        reasons = (["line 'FAIL  %s'" % text for text in found["failures"]] +
-                   (["line 'not analysed: %s'" % found["not_analysed"]] if found["not_analysed"] else []) +
-                   ["%s over the limit" % rail for rail in failed] +
-                   ["no result line of %s" % rail for rail in missing] +
-                   ["no supply line of %s" % rail for rail in RAILS if rail not in found["supplies"]])
-        if stage != len(SI_HEAD):
-            reasons.append("no '%s' line" % SI_HEAD[stage][0])
-        if reasons:
-            raise InputError("%s %s: verdict PASS, but %s" % (what, path, "; ".join(reasons)))
-    elif not found["failures"] and not found["not_analysed"]:
-        raise InputError("%s %s: verdict FAIL without a FAIL or 'not analysed' line" % (what, path))
-    for rail in failed:
-        if not any(text.startswith(rail + " ") for text in found["failures"]):
-            raise InputError("%s %s: %s over the limit, and no 'FAIL  %s ...' line" % (what, path, rail, rail))
-    return found
-
-
-def macro_power_standin(what, path, number, match):
-    """The stand-in's macro power line: the specification's figure of each macro, as MACRO_SPEC gives it."""
-    where = "%s %s line %d" % (what, path, number)
-    if match.group(2) != "the specification's figure":
-        raise InputError("%s: macro power is '%s'; the report takes the stand-in only with the specification's "
-                         "figure of each macro (IR_MACRO_MODE=replace)" % (where, match.group(2)))
-    seen = {}
-    for part in match.group(3).split(", "):
-        entry = SI_MACRO.match(part)
-        if not entry:
-            raise InputError("%s: unparsed macro '%s'" % (where, part))
-        master = entry.group(2)
-        if master not in MACRO_SPEC or master in seen:
-            raise InputError("%s: macro %s %s" % (where, master, "named twice" if master in seen else
-                                                 "is not one of the specification's"))
-        spec, use, instances = MACRO_SPEC[master]
-        if int(entry.group(1)) != instances or to_number(entry.group(3), where) != spec:
-            raise InputError("%s: '%s'; the specification gives %d x %s %.1f mW (%s)"
-                             % (where, part, instances, master, spec, use))
-        seen[master] = instances * spec
-    absent = [master for master in MACRO_SPEC if master not in seen]
-    if absent:
-        raise InputError("%s: no figure for %s" % (where, ", ".join(absent)))
-    total = to_number(match.group(1), where)
-    if abs(total - sum(seen.values())) > 0.006:
-        raise InputError("%s: %.2f mW is not the sum of the figures, %.2f mW" % (where, total, sum(seen.values())))
-    return total
-
-
-def ir_rows_standin(standin):
-    """The rows of ir_rows_signoff's form from a parsed stand-in report: one per rail of RAILS, with
-    average_mv None (the stand-in gives no average). A rail that the stand-in did not analyse (a failing
-    report) has percent, millivolts and where None and the status 'fail'."""
-    rows = []
-    for rail in RAILS:
-        if rail in standin["rails"]:
-            rows.append(standin["rails"][rail])
-        else:
-            rows.append({"rail": rail, "percent": None, "limit": None, "millivolts": None, "average_mv": None,
-                         "where": None, "status": "fail", "supply": standin["supply_v"],
-                         "source": standin["path"]})
-    return rows
 
 
 # Power per instance (sign-off's power/instances.tsv)
@@ -1075,69 +895,71 @@ def section_power(report, signoff, macros):
     if notes:
         lines += ["Sign-off's notes on the power check:", ""] + ["* " + note for note in notes] + [""]
 
-    rows = []
-    flagged = []
-    for macro in macros:
-        spec, use, _ = MACRO_SPEC[macro["master"]]
-        deviation = macro["total"] / spec - 1.0
-        within = abs(deviation) <= MACRO_TOLERANCE + 1e-12
-        if not within:
-            flagged.append(macro["instance"])
-        rows.append([literal(macro["instance"]), literal(macro["master"]), use, "%.3f" % macro["total"],
-                     "%.1f" % spec, "%+.1f%%" % (100.0 * deviation), "yes" if within else "**no**"])
-    lines += list_table("Power of each macro, %s, column total_w of %s, against the specification's figures "
-                        "(doc/plan.rst, Power grid)" % (report.tag, report.source(report.tsv_path)),
-                        ["Instance", "Master", "Use", "Total (mW)", "Specification (mW)", "Deviation",
-                         "Within 5%"], rows, [30, 16, 12, 10, 12, 10, 10])
+    tsv = report.source(report.tsv_path)
+    rows, below = macro_rows(macros)
+    lines += list_table("Power of each macro in sign-off's power and IR analysis, %s, column total_w of %s: "
+                        "the macro's Liberty model at the workload's activity, against the specification's "
+                        "figures (doc/plan.rst, Power grid)" % (report.tag, tsv),
+                        ["Instance", "Master", "Use", "Power (mW)", "Specification (mW)", "Difference",
+                         "At or above"], rows, [30, 16, 12, 10, 12, 10, 10])
     in_tsv = sum(macro["total"] for macro in macros)
     macro_figure = dict(parts)["macro"]
-    lines += ["The ten macros' rows of %s add up to %.2f mW; sign-off's figure macro_power_mw is %.2f mW "
-              "(a difference of %.2f mW)." % (report.source(report.tsv_path), in_tsv, macro_figure,
-                                              macro_figure - in_tsv), ""]
+    lines += ["The rows of the %d macros in %s add up to %.2f mW, against the specification's %.1f mW for them "
+              "(%+.2f mW); sign-off's figure macro_power_mw is %.2f mW (a difference of %.2f mW from the rows)."
+              % (len(macros), tsv, in_tsv, MACRO_SPEC_MW, in_tsv - MACRO_SPEC_MW, macro_figure,
+                 macro_figure - in_tsv), ""]
     report.add_summary("Power of the workload", "none", "%.2f mW" % total, "pass" if item["status"] == "pass"
                        else item_status(item), "Power")
-    report.add_summary("Macro power against the specification's figures", "within 5% each",
-                       "%d of %d macros outside" % (len(flagged), len(macros)), not flagged, "Power")
-    if flagged:
+    report.add_summary("Macro power in sign-off's power and IR analysis, against the specification's figures",
+                       "at or above each figure", "%d of %d below" % (len(below), len(macros)), not below, "Power")
+    if below:
         lines += [".. warning::", "",
-                  "   %d of the %d macros are not within 5%% of the specification's figure: %s."
-                  % (len(flagged), len(macros), ", ".join(literal(name) for name in flagged)), ""]
+                  "   %d of the %d macros draw less than the specification's figure in sign-off's power and IR "
+                  "analysis: %s. At these macros sign-off judges the IR drop at a lighter load than the "
+                  "specification's." % (len(below), len(macros), ", ".join(literal(name) for name in below)), ""]
     else:
-        lines += ["Every macro is within 5% of the specification's figure.", ""]
+        lines += ["No macro draws less than the specification's figure, so sign-off judges the IR drop at a load "
+                  "no lighter than the specification's.", ""]
     return lines
+
+
+def macro_rows(macros):
+    """The rows of the macro power table, and the instances whose power is below the specification's figure."""
+    rows = []
+    below = []
+    for macro in macros:
+        spec, use, _ = MACRO_SPEC[macro["master"]]
+        at_or_above = macro["total"] >= spec - MACRO_EPSILON_MW
+        if not at_or_above:
+            below.append(macro["instance"])
+        rows.append([literal(macro["instance"]), literal(macro["master"]), use, "%.3f" % macro["total"],
+                     "%.1f" % spec, "%+.1f%%" % (100.0 * (macro["total"] / spec - 1.0)),
+                     "yes" if at_or_above else "**no**"])
+    return rows, below
 
 
 def power_stopped(report, signoff, macros, errors):
     """The power section of a run whose sign-off power check did not run to its end: no total power, and
-    each macro's Liberty power from power/instances.tsv, its deviation from the specification shown and
+    each macro's Liberty power from power/instances.tsv against the specification's figure, shown and
     not judged."""
     tsv = report.source(report.tsv_path)
     lines = stopped_lines(signoff, "power", errors,
                           "This report therefore gives no total power of the block: the figure power_mw and the "
                           "figures by kind and group are not read, and no figure stands in for them.")
-    rows = []
-    deviations = []
-    for macro in macros:
-        spec, use, _ = MACRO_SPEC[macro["master"]]
-        deviation = macro["total"] / spec - 1.0
-        deviations.append(deviation)
-        rows.append([literal(macro["instance"]), literal(macro["master"]), use, "%.3f" % macro["total"],
-                     "%.1f" % spec, "%+.1f%%" % (100.0 * deviation)])
-    lines += list_table("Liberty power of each macro, %s, column total_w of %s: the power of the macro's "
-                        "Liberty model, without the specification's adjustment (%s), against the "
-                        "specification's figures (doc/plan.rst, Power grid)"
-                        % (report.tag, tsv, literal("power.macro_mw")),
-                        ["Instance", "Master", "Use", "Liberty power (mW)", "Specification (mW)", "Deviation"],
-                        rows, [30, 16, 12, 14, 14, 14])
-    lines += ["The %d macros' rows of %s add up to %.2f mW. Sign-off adds the locked %s to each macro's "
-              "Liberty power so that the macro draws the specification's figure; these rows are without that "
-              "adjustment, so their deviations from the specification's figures are shown and not judged "
-              "against the %.0f%% tolerance." % (len(macros), tsv, sum(macro["total"] for macro in macros),
-                                                 literal("power.macro_mw"), 100.0 * MACRO_TOLERANCE), ""]
+    rows, below = macro_rows(macros)
+    lines += list_table("Liberty power of each macro, %s, column total_w of %s as the stopped check leaves it: "
+                        "the macro's Liberty model at the workload's activity, against the specification's "
+                        "figures (doc/plan.rst, Power grid)" % (report.tag, tsv),
+                        ["Instance", "Master", "Use", "Liberty power (mW)", "Specification (mW)", "Difference",
+                         "At or above"], rows, [30, 16, 12, 12, 12, 8, 10])
+    lines += ["The rows of the %d macros in %s add up to %.2f mW, against the specification's %.1f mW for them. "
+              "Sign-off judged neither power nor IR drop at these figures, since its power check did not run "
+              "to its end, so they are shown and not judged." % (len(macros), tsv,
+                                                                  sum(macro["total"] for macro in macros),
+                                                                  MACRO_SPEC_MW), ""]
     report.add_summary("Power of the workload", "none", "not measured", not_measured("power"), "Power")
-    report.add_summary("Macro power against the specification's figures", "within %.0f%% each"
-                       % (100.0 * MACRO_TOLERANCE), "Liberty model only: %+.1f%% to %+.1f%%"
-                       % (100.0 * min(deviations), 100.0 * max(deviations)),
+    report.add_summary("Macro power in sign-off's power and IR analysis, against the specification's figures",
+                       "at or above each figure", "Liberty model only: %d of %d below" % (len(below), len(macros)),
                        "not judged: sign-off power check stopped", "Power")
     return lines
 
@@ -1147,7 +969,7 @@ def ir_rows_signoff(signoff, goals):
 
     One row for each rail of RAILS, a dict: rail, percent (worst drop, % of the supply), limit (%),
     millivolts (worst drop), average_mv, where (the worst point), status, supply (V, None if the log
-    gives none above 0) and source (the file read). Another source of the drops returns rows of this form."""
+    gives none above 0), power_mw (the log's total power) and source (the file read)."""
     items = signoff.items("ir", "drop/")
     rows = []
     for rail in RAILS:
@@ -1169,16 +991,20 @@ def ir_rows_signoff(signoff, goals):
                      "average_mv": log["average"] * 1e3,
                      "where": "%s at (%s, %s)" % (literal(match.group(4)), match.group(5), match.group(6)),
                      "status": item_status(item), "supply": log["supply"] if log["supply"] > 0 else None,
-                     "source": log_path})
+                     "power_mw": log["power"] * 1e3, "source": log_path})
     return rows
+
+
+# The IR logs print the total power to three significant digits: they agree with sign-off's figure
+# power_mw within half a unit of the third digit, at most 0.5%.
+IR_POWER_ROUNDING = 0.005
 
 
 def section_ir(report, signoff, goals):
     lines = heading("Static IR drop", "=")
-    standin_path = report.args.ir_standin
     logs = ", ".join(literal("ir/%s.log" % rail) for rail in RAILS)
     errors = signoff.stopped("ir")
-    if errors and standin_path is None:
+    if errors:
         lines += stopped_lines(signoff, "ir", errors,
                                "This report therefore gives no drop of either rail: the logs %s are not read, "
                                "and no figure stands in for them." % logs)
@@ -1186,14 +1012,6 @@ def section_ir(report, signoff, goals):
             report.add_summary("Static IR drop, %s" % rail, "at most %g%%" % goals["ir_drop_pct"], "not computed",
                                not_measured("ir"), "Static IR drop")
         return lines
-    if errors:
-        standin = parse_ir_standin(standin_path, goals)
-        check_standin_table(standin, report.tsv_path)
-        lines += stopped_lines(signoff, "ir", errors,
-                               "Sign-off therefore gives no drop of either rail, and the logs %s are not read. "
-                               "The drops below are the project's own analysis, which stands in for the check; "
-                               "they are not sign-off's figures." % logs)
-        return lines + standin_lines(report, standin, goals)
     rails = ir_rows_signoff(signoff, goals)
     rows = []
     for row in rails:
@@ -1210,102 +1028,43 @@ def section_ir(report, signoff, goals):
     notes = signoff.check("ir").get("notes") or []
     if notes:
         lines += ["Sign-off's notes on the IR check:", ""] + ["* " + note for note in notes] + [""]
-    lines += share_lines(report, rails, supply[0], goals, "")
-    if standin_path is not None:
-        lines += ["The project's stand-in report %s (%s) is not read, since sign-off's %s check ran."
-                  % (report.source(standin_path), literal("make ir-drop"), literal("ir")), ""]
+    lines += ir_load_lines(signoff, rails)
+    lines += share_lines(report, rails, supply[0], goals)
     return lines
 
 
-def share_lines(report, rails, volts, goals, origin):
-    """The table of the share of the IR-drop limit that each rail's drop uses; origin ends its title."""
+def ir_load_lines(signoff, rails):
+    """The power that sign-off judged the drops at: its power check's figures, which the IR logs' total
+    power must agree with; not read when the power check stopped."""
+    if signoff.stopped("power"):
+        return ["The power that sign-off judged these drops at is not read: its %s check did not run to its "
+                "end, so the figures power_mw and macro_power_mw are not read." % literal("power"), ""]
+    total = signoff.figure("power_mw")
+    macro = signoff.figure("macro_power_mw")
+    for row in rails:
+        if abs(row["power_mw"] - total) > IR_POWER_ROUNDING * total:
+            raise InputError("%s (total power %.3g mW) and sign-off figure power_mw (%.2f mW) disagree"
+                             % (row["source"], row["power_mw"], total))
+    return ["Sign-off judged these drops at the power of its power check: the logs' total power is the "
+            "figure power_mw, %.2f mW, of which the ten macros draw %.2f mW (figure macro_power_mw), against "
+            "the specification's %.1f mW for them (doc/plan.rst, Power grid)." % (total, macro, MACRO_SPEC_MW), ""]
+
+
+def share_lines(report, rails, volts, goals):
+    """The table of the share of the IR-drop limit that each rail's drop uses."""
     rows = []
     for row in rails:
         limit = goals["ir_drop_pct"]
-        if row["percent"] is None:
-            rows.append([row["rail"], "not analysed", "none", "not known"])
-            continue
         percent = row["percent"]
         rest = limit - percent
         rows.append([row["rail"], "%.2f%% of %g%%" % (percent, limit), "%.0f%%" % (100.0 * percent / limit),
                      ("%.2f%% (%.1f mV of %.2f V)" % (rest, rest * volts * 10.0, volts)) if rest > 0 else
                      "**none**: the block alone is %.2f%% over" % -rest])
-    lines = list_table("Share of the IR-drop limit that the block uses, %s%s" % (report.tag, origin),
+    lines = list_table("Share of the IR-drop limit that the block uses, %s" % report.tag,
                        ["Rail", "Block's drop", "Share of the limit", "Left for the grids above the block's pins"],
                        rows, [10, 25, 20, 45])
     lines += ["The drops of the levels add: the chip grid's own drop to the block's supply pins must stay "
               "within what the last column leaves.", ""]
-    return lines
-
-
-def check_standin_table(standin, tsv_path):
-    """The stand-in must have read this report's power table, one row for each of its instances."""
-    path = standin["path"]
-    table = standin.get("table")
-    if table is None:
-        raise InputError("IR stand-in report %s: names no power table" % path)
-    if not (os.path.isfile(table) and os.path.isfile(tsv_path) and os.path.samefile(table, tsv_path)):
-        raise InputError("IR stand-in report %s: read the power table %s, not this report's %s"
-                         % (path, table, tsv_path))
-    if "instances" in standin:
-        with open(tsv_path, encoding="utf-8") as handle:
-            rows = sum(1 for line in handle if line.strip()) - 1
-        if rows != standin["instances"]:
-            raise InputError("IR stand-in report %s: %d instances, the power table %s has %d rows"
-                             % (path, standin["instances"], tsv_path, rows))
-
-
-def standin_lines(report, standin, goals):
-    """The IR section's part from the project's stand-in (make ir-drop) when sign-off's check stopped."""
-    source = report.source(standin["path"])
-    supplies = "; ".join("%s at %s" % (rail, standin["supplies"][rail]) for rail in RAILS
-                         if rail in standin["supplies"])
-    lines = ["The project's stand-in, %s (%s), solves each rail's grid with OpenROAD's %s at TT, %g V, "
-             "fed at the block pins (%s), with no Liberty in the session. Its report %s read the database %s "
-             "and sign-off's power table %s, this report's %s, and ends %s."
-             % (literal("make ir-drop"), literal("flow/tcl/ir_drop.tcl"), literal("analyze_power_grid"),
-                standin["supply_v"], supplies or "no supply line", source, literal(standin["database"]),
-                literal(standin["table"]), literal("power/instances.tsv"),
-                literal("ir drop: " + standin["verdict"])), ""]
-    if "total_mw" in standin:
-        lines += ["Its power: %.2f mW in all over %s instances, of which standard cells %.2f mW (their rows "
-                  "of the power table) and the %d macros %.2f mW at the specification's figures (%s), "
-                  "in place of the table's Liberty power. The stand-in matches each instance of its database "
-                  "to a row of the table with the same cell, and the table has no other row, so the database "
-                  "holds the run's instances; its wiring is not compared with the run's."
-                  % (standin["total_mw"], count(standin["instances"]), standin["cell_mw"],
-                     sum(instances for _, _, instances in MACRO_SPEC.values()), standin["macro_mw"],
-                     ", ".join("%d x %s %.1f mW" % (instances, literal(master), spec)
-                               for master, (spec, _, instances) in MACRO_SPEC.items())), ""]
-    else:
-        lines += ["The stand-in stopped before its power lines and gives no power.", ""]
-    rails = ir_rows_standin(standin)
-    rows = []
-    for row in rails:
-        limit = "%g%%" % goals["ir_drop_pct"]
-        if row["percent"] is None:
-            rows.append([row["rail"], "not analysed", "not analysed", "none", limit, "**fail**", source])
-            report.add_summary("Static IR drop, %s" % row["rail"], "at most %s" % limit,
-                               "not analysed by the stand-in", "stand-in fail; sign-off ir check stopped",
-                               "Static IR drop")
-            continue
-        rows.append([row["rail"], "%.2f%%" % row["percent"], "%.2f" % row["millivolts"], row["where"], limit,
-                     row["status"] if row["status"] == "pass" else "**fail**", source])
-        report.add_summary("Static IR drop, %s" % row["rail"], "at most %s" % limit,
-                           "%.2f%% (%.2f mV), stand-in" % (row["percent"], row["millivolts"]),
-                           "stand-in %s; sign-off ir check stopped" % row["status"], "Static IR drop")
-    lines += list_table("Static IR drop per rail, project stand-in (%s), not sign-off, %s"
-                        % (literal("make ir-drop"), report.tag),
-                        ["Rail", "Worst drop", "Worst (mV)", "Worst at", "Limit", "Status", "Report"],
-                        rows, [6, 10, 9, 35, 7, 10, 23])
-    if standin["failures"] or standin["not_analysed"]:
-        lines += ["The stand-in's report says:", "", "::", ""]
-        lines += ["   FAIL  " + text for text in standin["failures"]]
-        if standin["not_analysed"]:
-            lines.append("   not analysed: " + standin["not_analysed"])
-        lines.append("")
-    lines += share_lines(report, rails, standin["supply_v"], goals,
-                         ", from the project stand-in (not sign-off)")
     return lines
 
 
@@ -1408,10 +1167,6 @@ def build(args):
                                                          bench["runs"]),
         "* the goals' bounds in %s" % report.source(args.limits),
     ]
-    if args.ir_standin is not None:
-        inputs.append("* the report of the project's IR stand-in (%s): %s" % (
-            literal("make ir-drop"), report.source(args.ir_standin) if "ir" in stopped else
-            "%s given and not read, since sign-off's %s check ran" % (report.source(args.ir_standin), literal("ir"))))
     head = [
         ".. This file is generated by %s from the outputs of run %s at commit %s." % (SCRIPT, args.run, args.commit),
         "   Do not edit it; run 'make report RUN=%s' again instead." % args.run,
@@ -1433,9 +1188,7 @@ def build(args):
     if stopped:
         head += ["Checks that this report reads and that sign-off did not run to their end: %s. The sections "
                  "that read them quote why, judge nothing from them, and give their summary rows the status "
-                 "not measured or not judged%s." % (", ".join(literal(name) for name in stopped),
-                                                     ", or for the IR drop that of the project's stand-in"
-                                                     if "ir" in stopped and args.ir_standin is not None else ""), ""]
+                 "not measured or not judged." % ", ".join(literal(name) for name in stopped), ""]
     body = heading("Summary", "=")
     body += list_table("The statement of work's figures, %s" % report.tag,
                        ["Target", "Limit", "Measured", "Status", "Section"], report.summary, [30, 16, 26, 12, 16])
@@ -1467,8 +1220,6 @@ def main(argv=None):
     parser.add_argument("--bench-w32", default="build/bench_w32", help="the folder of make bench-w32")
     parser.add_argument("--design", default="design.json", help="design.json, for the bench runs")
     parser.add_argument("--limits", default="signoff/seguidilla_attn.limits.toml", help="the locked limits")
-    parser.add_argument("--ir-standin", help="the report of the project's IR stand-in (make ir-drop), read "
-                        "when sign-off's ir check stopped")
     parser.add_argument("--out", default="doc/report.rst", help="the report to write")
     args = parser.parse_args(argv)
 

@@ -12,7 +12,6 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SCRIPT = os.path.join(ROOT, "scripts", "write_report.py")
 GOOD = os.path.join(ROOT, "tests", "cases", "report", "good")
 STOPPED = os.path.join(ROOT, "tests", "cases", "report", "stopped")
-STANDIN = os.path.join(ROOT, "tests", "cases", "report", "standin")
 
 
 @pytest.fixture
@@ -72,11 +71,21 @@ def test_good_case_writes_the_report(case, tmp_path):
     assert "sign-off figure bench_handoff_cycles" in text
     assert "57,000.0 um2" in text and "25,304.6" in text and "11,000.0" in text and "55,000.0" in text
     assert "80.50 mW" in text
-    assert "0 of 10 macros outside" in text
+    assert "0 of 10 below" in text
     assert "2.50% (17.5 mV)" in text and "2.10% (14.7 mV)" in text
     assert "0.50% (3.5 mV of 0.70 V)" in text                     # what the VDD drop leaves
     assert "+30.5 ps (setup/func/SS)" in text and "+5.1 ps (hold/func/FF)" in text
     assert "**" not in text.split("Threshold-voltage mix")[0].split("Summary")[1]  # nothing missed
+    power = section(text, "Power")
+    assert "Power of each macro in sign-off's power and IR analysis" in power
+    assert power.count("     - yes\n") == 10 and "**no**" not in power
+    assert "add up to 18.20 mW, against the specification's 18.2 mW for them (+0.00 mW)" in power
+    assert "sign-off's figure macro_power_mw is 18.20 mW (a difference of 0.00 mW from the rows)" in power
+    assert "so sign-off judges the IR drop at a load no lighter than the specification's" in power
+    ir = section(text, "Static IR drop")
+    assert ("the logs' total power is the figure power_mw, 80.50 mW, of which the ten macros draw 18.20 mW "
+            "(figure macro_power_mw), against the specification's 18.2 mW for them") in ir
+    assert "stand-in" not in text and "power.macro_mw" not in text
 
 
 def test_commit_defaults_to_head(case, tmp_path):
@@ -145,6 +154,7 @@ def set_text(check, name, text):
     (drop_figure("cube_cycles_at_width_32"), "no figure 'cube_cycles_at_width_32'"),
     (drop_figure("die_area_um2"), "no figure 'die_area_um2'"),
     (drop_figure("power_mw"), "no figure 'power_mw'"),
+    (drop_figure("macro_power_mw"), "no figure 'macro_power_mw'"),
     (drop_figure("clock_arrival_clk_func_TT_ns"), "no figure 'clock_arrival_clk_func_TT_ns'"),
     (lambda data: data["figures"].update(placed_cells="80000"), "not a number"),
     (lambda data: data["checks"].pop("ir"), "check 'ir' missing"),
@@ -175,6 +185,9 @@ def test_a_missing_or_unparsed_figure_fails(case, tmp_path, change, says):
     ("limits.toml", "ir_drop_pct = 3\n", "ir_drop_pct = 4\n", "the limits file ir_drop_pct 4%"),
     ("signoff/ir/VDD.log", "Percentage drop  : 2.50 %\n", "", "no 'percent' line"),
     ("signoff/ir/VSS.log", "SCRIPT FINISHED\n", "", "did not finish"),
+    ("signoff/ir/VDD.log", "Total power      : 8.05e-02 W", "Total power      : 8.15e-02 W",
+     "(total power 81.5 mW) and sign-off figure power_mw (80.50 mW) disagree"),
+    ("signoff/ir/VSS.log", "Total power      : 8.05e-02 W", "Total power      : 8,05e-02 W", "no 'power' line"),
     ("signoff/power/instances.tsv", "u_query_buffer/u_sram/u_macro\tfakeram7_64x256",
      "u_query_buffer/u_sram/u_macro\tfakeram7_64x256_other", "0 instances of fakeram7_64x256"),
     ("bench_w32/run1.log", "BENCH PASS", "BENCH FAIL", "did not end with BENCH PASS"),
@@ -200,29 +213,65 @@ def test_every_error_is_printed(case, tmp_path):
     assert "2 error(s)" in result.stderr
 
 
-@pytest.mark.parametrize("total_w, flagged", [("0.00221", True), ("0.00209", False), ("0.0019", False),
-                                              ("0.00189", True)])
-def test_macro_power_outside_5_percent_is_flagged(case, tmp_path, total_w, flagged):
-    path = case / "signoff" / "power" / "instances.tsv"
+def set_macro_power(folder, instance, total_w):
+    """Gives one macro of the case's power table the total total_w (W), its internal power taking the change."""
+    path = folder / "signoff" / "power" / "instances.tsv"
     lines = path.read_text().splitlines()
+    found = 0
     for index, line in enumerate(lines):
         fields = line.split("\t")
-        if fields[0] == "u_v_ring/u_bank2/u_macro":
+        if fields[0] == instance:
             leakage, switching = float(fields[4]), float(fields[3])
             fields[2] = repr(float(total_w) - leakage - switching)
             fields[5] = total_w
             lines[index] = "\t".join(fields)
+            found += 1
+    assert found == 1, instance
     path.write_text("\n".join(lines) + "\n")
+
+
+MACRO_TARGET = "Macro power in sign-off's power and IR analysis, against the specification's figures"
+
+
+@pytest.mark.parametrize("instance, total_w, below", [
+    ("u_v_ring/u_bank2/u_macro", "0.00199", True),         # 1.99 mW, below 2.0
+    ("u_v_ring/u_bank2/u_macro", "0.0019", True),
+    ("u_out_buffer/u_sram/u_macro", "0.00119", True),      # 1.19 mW, below 1.2
+    ("u_v_ring/u_bank2/u_macro", "0.002", False),          # at the figure
+    ("u_v_ring/u_bank2/u_macro", "0.00316", False),        # above it, as the Liberty model gives
+    ("u_query_buffer/u_sram/u_macro", "0.00317", False),
+])
+def test_a_macro_below_the_specification_is_flagged(case, tmp_path, instance, total_w, below):
+    set_macro_power(case, instance, total_w)
     out = tmp_path / "report.rst"
     result = run(case, out)
     assert result.returncode == 0, result.stderr
     text = out.read_text()
-    if flagged:
-        assert "1 of 10 macros outside" in text
-        assert ".. warning::" in text and "``u_v_ring/u_bank2/u_macro``." in text
+    power = section(text, "Power")
+    row = summary(text)[MACRO_TARGET]
+    assert row[0] == "at or above each figure"
+    if below:
+        assert row[1:3] == ["1 of 10 below", "**missed**"]
+        assert ".. warning::" in power
+        assert "1 of the 10 macros draw less than the specification's figure" in power
+        assert "analysis: ``%s``." % instance in power
+        assert power.count("     - **no**\n") == 1 and power.count("     - yes\n") == 9
+        assert "a load no lighter" not in power
     else:
-        assert "0 of 10 macros outside" in text
-        assert ".. warning::" not in text
+        assert row[1:3] == ["0 of 10 below", "met"]
+        assert ".. warning::" not in power and "**no**" not in power
+        assert "a load no lighter than the specification's" in power
+
+
+def test_the_macros_sum_is_set_against_the_figure(case, tmp_path):
+    for bank in range(4):
+        set_macro_power(case, "u_k_ring/u_bank%d/u_macro" % bank, "0.00316")
+    out = tmp_path / "report.rst"
+    result = run(case, out)
+    assert result.returncode == 0, result.stderr
+    power = section(out.read_text(), "Power")
+    assert "add up to 22.84 mW, against the specification's 18.2 mW for them (+4.64 mW)" in power
+    assert "sign-off's figure macro_power_mw is 18.20 mW (a difference of -4.64 mW from the rows)" in power
 
 
 def test_a_missed_limit_is_reported_not_hidden(case, tmp_path):
@@ -315,11 +364,14 @@ def test_stopped_power_and_ir_checks_are_stated(case, tmp_path):
     assert "the status ``error``" in power and "   run: " + RUN_ERROR in power
     assert "no total power of the block" in power
     assert " mW on the bench run" not in power and "Power by kind and by group" not in power
-    assert "Liberty power of each macro" in power and "without the specification's adjustment" in power
+    assert "Liberty power of each macro" in power and "as the stopped check leaves it" in power
     assert power.count("     - 3.160\n") == 8 and "     - 3.170\n" in power and "     - 3.180\n" in power
-    assert "+58.0%" in power and "+217.0%" in power and "+165.0%" in power     # deviations shown
-    assert "add up to 31.63 mW" in power
-    assert "Within 5%" not in power and ".. warning::" not in power         # and not judged
+    assert "+58.0%" in power and "+217.0%" in power and "+165.0%" in power     # differences shown
+    assert power.count("     - yes\n") == 10
+    assert "add up to 31.63 mW, against the specification's 18.2 mW for them" in power
+    assert "shown and not judged" in power and ".. warning::" not in power  # and not judged
+    # Only sign-off's quoted text names the locked table that it stopped on.
+    assert power.count("power.macro_mw") == 1 and "adjustment" not in power
 
     ir = section(text, "Static IR drop")
     assert "Sign-off's ``ir`` check did not run to its end" in ir
@@ -329,8 +381,8 @@ def test_stopped_power_and_ir_checks_are_stated(case, tmp_path):
 
     rows = summary(text)
     assert rows["Power of the workload"][1:3] == ["not measured", "**not measured: sign-off power check stopped**"]
-    assert rows["Macro power against the specification's figures"][1:3] == [
-        "Liberty model only: +58.0% to +217.0%", "**not judged: sign-off power check stopped**"]
+    assert rows[MACRO_TARGET] == ["at or above each figure", "Liberty model only: 0 of 10 below",
+                                  "**not judged: sign-off power check stopped**", "Power"]
     for rail in ("VDD", "VSS"):
         assert rows["Static IR drop, %s" % rail] == ["at most 3%", "not computed",
                                                       "**not measured: sign-off ir check stopped**", "Static IR drop"]
@@ -348,11 +400,25 @@ def test_an_open_ir_check_with_an_error_item_is_stated(case, tmp_path):
     assert "sign-off did not run to their end: ``ir``." in text
     assert "Sign-off's ``ir`` check did not run to its end" in section(text, "Static IR drop")
     assert "80.50 mW" in section(text, "Power")                             # power read as before
+    assert summary(text)[MACRO_TARGET][1:3] == ["0 of 10 below", "met"]
     rows = summary(text)
     assert rows["Power of the workload"][2] == "pass"
     for rail in ("VDD", "VSS"):
         assert rows["Static IR drop, %s" % rail][2] == "**not measured: sign-off ir check stopped**"
     assert all(row[2] != "pass" for target, row in rows.items() if target.startswith("Static IR drop"))
+
+
+def test_a_stopped_power_check_leaves_the_ir_load_unread(case, tmp_path):
+    stop(case, ["power"])
+    shutil.copy(os.path.join(GOOD, "signoff", "power", "instances.tsv"), case / "signoff" / "power" / "instances.tsv")
+    out = tmp_path / "report.rst"
+    result = run(case, out)
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    ir = section(text, "Static IR drop")
+    assert "2.50% (17.5 mV)" in text                                      # the drops are read
+    assert "The power that sign-off judged these drops at is not read" in ir
+    assert "macro_power_mw are not read" in ir and "of which the ten macros draw" not in ir
 
 
 def test_a_stopped_power_check_without_instances_tsv_fails(case, tmp_path):
@@ -418,138 +484,8 @@ def test_a_stopped_check_that_does_not_say_why_fails(case, tmp_path, change, say
     assert not out.exists()
 
 
-# ----------------------------------------------------------------------------------------------
-# The project's IR stand-in, make ir-drop (tests/cases/report/standin)
-# ----------------------------------------------------------------------------------------------
-
-CASE_TABLE = "/build/signoff/full/power/instances.tsv"
-
-
-def standin(folder, name="pass.txt"):
-    """A stand-in report of tests/cases/report/standin in the case, naming the case's power table."""
-    path = folder / "final_ir_drop.txt"
-    shutil.copy(os.path.join(STANDIN, name), path)
-    edit(path, "power table  " + CASE_TABLE, "power table  %s" % (folder / "signoff" / "power" / "instances.tsv"))
-    return path
-
-
-def test_the_standin_is_given_when_the_ir_check_stopped(case, tmp_path):
-    stop(case, ["power", "ir"])
-    path = standin(case)
-    out = tmp_path / "report.rst"
-    result = run(case, out, extra=["--ir-standin", str(path)])
-    assert result.returncode == 0, result.stderr
-    text = out.read_text()
-    assert "* the report of the project's IR stand-in (``make ir-drop``): ``%s``" % path in text
-    ir = section(text, "Static IR drop")
-    # Sign-off's stopped check is still stated first.
-    assert "Sign-off's ``ir`` check did not run to its end" in ir and "   run: " + RUN_ERROR in ir
-    assert ir.index("did not run to its end") < ir.index("project stand-in")
-    assert "they are not sign-off's figures" in ir
-    assert "Static IR drop per rail, project stand-in (``make ir-drop``), not sign-off" in ir
-    assert "18.30 mW in all over 12 instances" in ir and "the 10 macros 18.20 mW" in ir
-    assert "8 x ``fakeram7_256x256`` 2.0 mW" in ir and "ends ``ir drop: PASS``" in ir
-    assert "``_30_`` pin VDD at (157.7880, 9.4500) um on M1" in ir
-    assert "Average" not in ir                                            # the stand-in gives none
-    assert "2.80% of 3%" in ir and "0.20% (1.4 mV of 0.70 V)" in ir and "2.30% of 3%" in ir
-    rows = summary(text)
-    assert rows["Static IR drop, VDD"] == ["at most 3%", "2.80% (19.60 mV), stand-in",
-                                           "**stand-in pass; sign-off ir check stopped**", "Static IR drop"]
-    assert rows["Static IR drop, VSS"][1:3] == ["2.30% (16.10 mV), stand-in",
-                                                "**stand-in pass; sign-off ir check stopped**"]
-
-
-def test_a_failing_standin_is_reported_as_failing(case, tmp_path):
-    stop(case, ["ir"])
-    path = standin(case, "fail.txt")
-    out = tmp_path / "report.rst"
-    result = run(case, out, extra=["--ir-standin", str(path)])
-    assert result.returncode == 0, result.stderr
-    text = out.read_text()
-    ir = section(text, "Static IR drop")
-    assert "ends ``ir drop: FAIL``" in ir
-    assert "   FAIL  VDD drops 3.20%, over 3.0%" in ir and "   FAIL  VSS is not fully connected" in ir
-    assert "**none**: the block alone is 0.20% over" in ir
-    rows = summary(text)
-    assert rows["Static IR drop, VDD"][1:3] == ["3.20% (22.40 mV), stand-in",
-                                                "**stand-in fail; sign-off ir check stopped**"]
-    assert rows["Static IR drop, VSS"][1:3] == ["not analysed by the stand-in",
-                                                "**stand-in fail; sign-off ir check stopped**"]
-
-
-@pytest.mark.parametrize("name, says", [
-    ("malformed.txt", "final_ir_drop.txt line 8: unparsed line 'total power: 18.30 mW"),
-    ("contradicts.txt", "final_ir_drop.txt: verdict PASS, but VDD over the limit"),
-])
-def test_a_malformed_or_contradicting_standin_fails(case, tmp_path, name, says):
-    stop(case, ["ir"])
-    path = standin(case, name)
-    out = tmp_path / "report.rst"
-    result = run(case, out, extra=["--ir-standin", str(path)])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert says in result.stderr
-    assert not out.exists()
-
-
-PASS_VSS = "PASS  VSS  worst drop 16.10 mV  2.30%  limit 3.0% (21.0 mV); worst node _31_ VSS at (119.1780, 18.3600) um on M1\n"
-
-
-@pytest.mark.parametrize("old, new, says", [
-    (PASS_VSS, "", "verdict PASS, but no result line of VSS"),
-    (PASS_VSS, PASS_VSS + PASS_VSS, "line 12: second result line of VSS"),
-    ("ir drop: PASS\n", "", "no verdict line"),
-    ("ir drop: PASS\n", "ir drop: PASS\nFAIL  VDD\n", "line 13: a line after the verdict"),
-    ("ir drop: PASS\n", "FAIL  VSS has block pins below M9\nir drop: PASS\n", "verdict PASS, but line 'FAIL  VSS"),
-    ("ir drop: PASS\n", "ir drop: FAIL\n", "verdict FAIL without a FAIL or 'not analysed' line"),
-    ("supply       VSS fed at 13 block pin shapes on M9\n", "", "verdict PASS, but no supply line of VSS"),
-    ("16.10 mV  2.30%", "16.10 mV  2.40%", "VSS drop 2.40% is not 16.10 mV of 0.7 V"),
-    ("limit 3.0% (21.0 mV); worst node _31_", "limit 4.0% (28.0 mV); worst node _31_",
-     "limit 4%, the limits file ir_drop_pct 3%"),
-    ("8 x fakeram7_256x256 2.0 mW", "8 x fakeram7_256x256 2.1 mW", "the specification gives 8 x fakeram7_256x256"),
-    (", 1 x fakeram7_64x256 1.0 mW", "", "no figure for fakeram7_64x256"),
-    ("the specification's figure:", "the table's plus the specification's figure:", "IR_MACRO_MODE=replace"),
-    ("(standard cells 0.10 mW), 12 instances", "(standard cells 0.10 mW), 13 instances",
-     "13 instances, the power table"),
-    ("Static IR drop per rail at TT, 0.7 V", "Static IR drop per rail at TT, 0.7V", "line 1: unparsed line"),
-])
-def test_a_standin_line_that_does_not_fit_fails(case, tmp_path, old, new, says):
-    stop(case, ["ir"])
-    path = standin(case)
-    edit(path, old, new)
-    out = tmp_path / "report.rst"
-    result = run(case, out, extra=["--ir-standin", str(path)])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert says in result.stderr
-    assert not out.exists()
-
-
-def test_a_standin_of_another_power_table_fails(case, tmp_path):
-    stop(case, ["ir"])
-    path = case / "final_ir_drop.txt"
-    shutil.copy(os.path.join(STANDIN, "pass.txt"), path)
-    result = run(case, tmp_path / "report.rst", extra=["--ir-standin", str(path)])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert "read the power table %s, not this report's" % CASE_TABLE in result.stderr
-
-
-def test_a_missing_standin_fails(case, tmp_path):
-    stop(case, ["ir"])
-    out = tmp_path / "report.rst"
-    out.write_text("previous report\n")
-    result = run(case, out, extra=["--ir-standin", str(case / "final_ir_drop.txt")])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert "IR stand-in report %s: file missing" % (case / "final_ir_drop.txt") in result.stderr
-    assert out.read_text() == "previous report\n"
-
-
-def test_the_standin_is_not_used_when_the_ir_check_ran(case, tmp_path):
-    path = standin(case, "fail.txt")
-    out = tmp_path / "report.rst"
-    result = run(case, out, extra=["--ir-standin", str(path)])
-    assert result.returncode == 0, result.stderr
-    text = out.read_text()
-    ir = section(text, "Static IR drop")
-    assert "The project's stand-in report ``%s`` (``make ir-drop``) is not read" % path in ir
-    assert "project stand-in" not in ir and "FAIL" not in ir
-    assert "given and not read, since sign-off's ``ir`` check ran" in text
-    assert summary(text)["Static IR drop, VDD"][1:3] == ["2.50% (17.5 mV)", "pass"]
+def test_the_ir_standin_option_is_gone(case, tmp_path):
+    result = run(case, tmp_path / "report.rst", extra=["--ir-standin", str(case / "final_ir_drop.txt")])
+    assert result.returncode == 2
+    assert "unrecognized arguments: --ir-standin" in result.stderr
+    assert not (tmp_path / "report.rst").exists()
