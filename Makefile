@@ -310,16 +310,32 @@ check-test:
 IR_POWER ?= $(SIGNOFF_OUT)/full/power/instances.tsv
 IR_MACRO_MODE ?= table
 IR_DB ?= $(FLOW_FINAL)
+IR_SPICE_DIR ?=
 
 .PHONY: ir-estimate
 ir-estimate:
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "flow report: ir_estimate"
 	@$(FLOW_ENV) FLOW_IN=$(abspath $(IR_DB)) IR_POWER=$(abspath $(IR_POWER)) IR_MACRO_MODE=$(IR_MACRO_MODE) \
+		IR_SPICE_DIR=$(IR_SPICE_DIR) \
 		REPORT_OUT=$(abspath $(FLOW_REPORTS)/ir_estimate.txt) \
 		$(OPENROAD_RUN) $(abspath flow/tcl/ir_drop.tcl) > $(FLOW_LOGS)/ir_estimate.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/ir_estimate.log; exit 1; }
 	@cat $(FLOW_REPORTS)/ir_estimate.txt
+
+# Where the drop builds up (scripts/ir_layers.py)
+#
+#   make ir-layers       the estimate above, with each rail's grid written as a netlist
+#                        ($(FLOW_REPORTS)/ir_spice/RAIL.sp); then the drop of the worst instance
+#                        terminals split by layer and via, $(FLOW_REPORTS)/ir_layers.txt
+#
+# Takes the same variables as make ir-estimate. The solver's threads are pinned to FLOW_THREADS.
+.PHONY: ir-layers
+ir-layers:
+	@$(MAKE) --no-print-directory ir-estimate IR_SPICE_DIR=$(abspath $(FLOW_REPORTS)/ir_spice)
+	OMP_NUM_THREADS=$(FLOW_THREADS) OPENBLAS_NUM_THREADS=$(FLOW_THREADS) python3 scripts/ir_layers.py \
+		--spice $(FLOW_REPORTS)/ir_spice/VDD.sp --spice $(FLOW_REPORTS)/ir_spice/VSS.sp \
+		--nodes 6 --out $(FLOW_REPORTS)/ir_layers.txt
 
 # ------------------------------------------------------------------------------
 # End of project checks

@@ -29,8 +29,9 @@
 # resistance. The report (REPORT_OUT) is written in every case and says what was not analysed.
 #
 # Environment: FLOW_TCL, PLATFORM_DIR, FLOW_IN (database), IR_POWER (power table),
-# IR_MACRO_MODE (replace or add), REPORT_OUT. The node voltages of each rail are written beside
-# the report (NAME_VDD.csv, NAME_VSS.csv).
+# IR_MACRO_MODE (table, replace or add), REPORT_OUT, and IR_SPICE_DIR (optional: a folder that gets
+# each rail's grid as written by write_pg_spice, RAIL.sp). The node voltages of each rail are
+# written beside the report (NAME_VDD.csv, NAME_VSS.csv).
 source $::env(FLOW_TCL)/common.tcl
 
 set supply 0.7
@@ -75,6 +76,7 @@ if { $mode ni {table replace add} } {
   ir_fail "IR_MACRO_MODE is '$mode', not table, replace or add"
 }
 set table [expr { [info exists ::env(IR_POWER)] ? $::env(IR_POWER) : "" }]
+set spice_dir [expr { [info exists ::env(IR_SPICE_DIR)] ? $::env(IR_SPICE_DIR) : "" }]
 
 ir_line "Static IR drop per rail at TT, $supply V; a grid-planning estimate, not sign-off's ir check"
 ir_line "database     $::env(FLOW_IN)"
@@ -341,6 +343,11 @@ foreach net $rails {
   if { [catch { tee -variable solver_log [list analyze_power_grid -net $name -voltage_file $csv] } message] } {
     ir_fail "$name: analyze_power_grid stopped: $message"
     continue
+  }
+  if { $spice_dir ne "" } {
+    # The rail's grid as a netlist, for scripts/ir_layers.py (make ir-layers)
+    file mkdir $spice_dir
+    write_pg_spice -net $name [file join $spice_dir $name.sp]
   }
   if { ![regexp {Worstcase IR drop:\s*(\S+)\s*V} $solver_log -> solver_drop]
     || ![regexp {Total power\s*:\s*(\S+)\s*W} $solver_log -> solver_power] } {
