@@ -374,26 +374,33 @@ In a hierarchy the drops of the levels add, so the block's drop and the chip
 grid's own drop to the block's M9 pins share the 3%. The release's drop on
 each rail, the share of the 3% that it uses and the rest that it leaves to
 the chip grid are in ``doc/report.rst`` (Static IR drop); the chip grid keeps
-its own drop to the block's pins within that rest. Sign-off 1.6d does not run
-its IR check on the locked macro power (``signoff/pending``), so the report
-then gives the project's stand-in (``make ir-drop``), which feeds each rail
-at its M9 pins in the same way. On runs release_7 and release_8 it read 2.85% on VDD
-(19.97 mV) and 2.51% on VSS, which leaves the chip grid 1.0 mV on VDD and
-3.4 mV on VSS.
+its own drop to the block's pins within that rest. In run release_9 sign-off
+read 2.87% on VDD (20.1 mV) and 2.54% on VSS (17.8 mV), at 78.37 mW for the
+whole block, of which the ten macros draw 31.77 mW. The block uses 96% of
+the limit on VDD and 85% on VSS, and leaves the chip grid 0.13% (0.9 mV) on
+VDD and 0.46% (3.2 mV) on VSS.
+
+The worst nodes lie in the cell rows beside the query buffer, where the
+follow-pin rails end at the macro's halo and are fed from one strap only
+(``make ir-layers``, ``runs/flow/release_9_ir_layers.txt``). About half of
+each of the two worst drops lies on those M1 and M2 rails (11.2 of 20.0 mV on
+VDD, 8.3 of 17.6 mV on VSS) and 2.5 to 2.6 mV in the via stack up to M5; M7
+to M9 and their vias carry 0.2 and 1.1 mV of them.
 
 Macro power
 -----------
 
-Power and IR drop assume the specification's power for each macro
-(``doc/plan.rst``, Power grid). The kit's Liberty models give every one of
-these macros the same power, about 3.2 mW with its clock running at
-1.125 GHz, so the locked limits add the specification's figure less 3.2 mW
-to each macro's Liberty power (``signoff/seguidilla_attn.limits.toml``,
-``[power.macro_mw]``). ``doc/report.rst`` (Power) lists the power that
-sign-off gave each macro in the release run and flags any that is not
-within 5% of the figure below.
+The specification assumes the power below for each macro (``doc/plan.rst``,
+Power grid), 18.2 mW for the ten. The kit's Liberty models give each of
+these macros more, 3.16 to 3.20 mW with its clock running at 1.125 GHz, and
+sign-off judges power and IR drop at the models' figures
+(``signoff/seguidilla_attn.limits.toml``): 31.77 mW for the ten macros in
+run release_9. The block's drop was judged at a load heavier than the
+specification's, so it holds at the figures below as well.
+``doc/report.rst`` (Power) lists the power that sign-off gave each macro
+and flags any macro whose power there is below the specification's figure.
 
-.. table:: Macro power assumed for power and IR drop (``doc/plan.rst``, Power grid)
+.. table:: Macro power in the specification (``doc/plan.rst``, Power grid)
 
    ================  =====================  ==========
    Master            Use                    Power (mW)
@@ -403,8 +410,9 @@ within 5% of the figure below.
    fakeram_256x128   Output buffer          1.2
    ================  =====================  ==========
 
-The chip's memory views must not draw more than these figures, or the
-block's drop grows beyond what ``doc/report.rst`` gives.
+The chip's memory views must not draw more than the Liberty models' figures
+(3.2 mW each), or the block's drop grows beyond what ``doc/report.rst``
+gives.
 
 
 What the timing rests on

@@ -1342,27 +1342,31 @@ Budgets
    * - Setup
      - 889 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% derates on cells
        and nets, 10% on the macros, whose timing has a typical view only
-     - To be measured
+     - Met in both modes at SS, TT and FF, +58.0 ps worst, at SS (run
+       release_9, sign-off)
    * - Hold
      - SS and FF, 8 ps uncertainty, SRAM inputs launched on the falling edge
-     - To be measured
+     - Met in both modes at SS, TT and FF, +2.5 ps worst, at FF (run
+       release_9, sign-off)
    * - Ring read path
      - Macro clock-to-output 218 ps (240 ps derated), bank multiplexer and
        setup within one cycle into the ring read register
-     - To be measured
+     - +480.6 ps at the worst bank at SS, no exception (run release_9)
    * - Ports
      - Fill and request 400 ps, results 355 ps, APB 5 ns, registered at the
        pins
-     - To be measured
+     - Met: the ports' paths are within sign-off's setup and hold figures
+       above (run release_9)
    * - Vt
      - LVT base, SLVT at most 32% of cells
-     - To be measured
+     - SLVT 20.6% of cells (run release_9)
    * - Clock
      - Insertion 300 ps, skew 60 ps (limits 350 ps, 80 ps)
-     - To be measured
+     - Insertion 344.4 ps and skew 59.1 ps at SS, extracted (run release_9)
    * - IR drop
      - At most 21 mV per rail at the typical corner
-     - To be measured
+     - 20.1 mV on VDD and 17.8 mV on VSS, at the macros' Liberty power (run
+       release_9, sign-off)
    * - Throughput
      - Interior query cube at most 14,500 cycles at width 32 and 29,000 at
        width 16, about 13,900 expected at width 32
@@ -1373,7 +1377,7 @@ Budgets
      - 13 at width 16 (commit 13d4fe2) and at width 32 (commit 3cf8e85)
    * - Routing
      - No global-routing overflow, signals on M1 to M7
-     - To be measured
+     - No overflow, no router marker (run release_9)
 
 The macro timing rests on the kit's typical-only SRAM models, so the ring
 read path and the macro setup and hold figures are estimates until a corner

@@ -21,3 +21,4 @@ release_6_min_width,2026-12-21 04:03,9c69a1a,16,global route (stopped),+36.0 (gl
 release_6,2026-12-21 04:03,9c69a1a to global route; 3533e06 from the clock tree; sign-off on f37f489,16,sign-off (make signoff),+58.0 (sign-off SS),0,+3.1 (sign-off FF),0,0 router markers after 8 passes and after both ECO routes; sign-off routing: 1 M5 spacing marker at the trunk; drc: none on the default windows and seeds 1 and 2,74419,10929,"trunk at the width tables' second width; insertion 340.8 ps and skew 59.8 ps at SS extracted; ECO stages completed; sign-off FAIL on routing (1 marker) and on three obsolete pending rows; power and ir stopped (tool rows); IR stand-in 2.85% VDD, 2.52% VSS"
 release_7,2026-12-21 09:44,732349b to the ECO stages; ef0f4f8 from route_check,16,sign-off (make signoff),+58.0 (sign-off SS),0,+2.5 (sign-off FF),0,"0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2",74422,10929,"trunk rule spacing 0.072 um; route_check stage; insertion 344.4 ps and skew 59.1 ps at SS extracted; sign-off FAIL only on obsolete pending rows (routing, record) and on the committed views of release_6 (rebuilt); power and ir stopped (tool rows); IR stand-in 2.85% VDD, 2.51% VSS"
 release_8,2026-12-21 15:40,bb0d005,16,sign-off (make signoff),+58.0 (sign-off SS),0,+2.5 (sign-off FF),0,0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2,74422,10929,"a clean clone of bb0d005 in one uninterrupted make signoff from an empty build; every stage report and the final database byte-identical to release_7; sign-off OPEN: 27 passed, power and ir stopped (tool rows); IR stand-in 2.85% VDD, 2.51% VSS"
+release_9,2026-12-21 21:50,0d0a626,16,sign-off (make signoff; signoff --release),+58.0 (sign-off SS),0,+2.5 (sign-off FF),0,"0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2",74422,10929,"release 1.0: a clean clone of 0d0a626 in one uninterrupted make signoff from an empty build; SIGNOFF PASS, 29 passed; --release PASS; power 78.37 mW (macros 31.77 mW at their Liberty power); IR 2.87% VDD, 2.54% VSS (sign-off); stage reports and final database byte-identical to release_8"

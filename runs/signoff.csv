@@ -11,6 +11,7 @@ seguidilla_attn,exceptions,16
 seguidilla_attn,hold_slack_ns,0.002514
 seguidilla_attn,max_delays_ns,5.889
 seguidilla_attn,period_ns,0.889
+seguidilla_attn,power_mw,78.3721
 seguidilla_attn,setup_slack_ns,0.058024
 seguidilla_attn,synth_cells,73143
 seguidilla_attn,timed_endpoints,56138

@@ -6,84 +6,95 @@ dimension 64, FP8 E4M3 inputs) attends to the 3x3x3 key cubes around it with
 an online softmax, and the engine returns BF16 rows bit-exact against the
 reference model in `model/`. It is hardened in ASAP7 at 1.125 GHz (889 ps at
 SS, 0.63 V, 100 C) as a flat block of ten SRAM macros and about 73,100
-synthesized cells (74,422 placed and routed in run `release_8`) at the
+synthesized cells (74,422 placed and routed in run `release_9`) at the
 shipped array width of 16 products per cycle.
 
-![Routed design of run release_7, cells coloured by unit, with the legend](runs/flow/release_7_final_small.png)
+![Routed design of run release_9, cells coloured by unit, with the legend](runs/flow/release_9_final_small.png)
 
 The legend beside the picture names each unit's colour; the SRAM macros are
 drawn in their unit's colour, and grey cells are fill, taps, the clock tree
-and top-level logic (`scripts/layout_picture.tcl`, run `release_7`).
+and top-level logic (`scripts/layout_picture.tcl`, run `release_9`).
 
 ## Status
 
-**Not signed off; no release has been made.** The latest build is run
-`release_8`: a clean clone of commit bb0d005 in a fresh folder with an empty
-build folder, and one uninterrupted `make signoff SIGNOFF_FLAGS=--record`
-(`runs/records/release_8.rst`, `runs/signoff/release_8.txt`). Its verdict:
+**Signed off: release 1.0 is commit 0d0a626 (tag `v1.0`), built and signed
+off by run `release_9`.** The run is a clean clone of 0d0a626 in a fresh
+folder with an empty build folder, and one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` (4 hours 9 minutes;
+`runs/records/release_9.rst`, `runs/signoff/release_9.txt`). Its verdict:
 
-    SIGNOFF OPEN seguidilla_attn (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS seguidilla_attn: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every check of the design passed. `power` and `ir` are OPEN on `tool:` rows
-of `signoff/pending`: sign-off 1.6d refuses the locked macro power, which is
-the specification's figure less the Liberty model's 3.2 mW and so below
-zero. The project's own stand-in (`make ir-drop`, below) reads 2.85% on VDD
-and 2.51% on VSS. DRC on seeds 1 and 2 passed as well, and the project's
-checks after the command passed.
+`signoff run signoff/seguidilla_attn.toml --release` on the same build
+(`runs/signoff/release_9_release.txt`):
 
-The build is deterministic: every stage report and the final database of
-release_8 are byte-for-byte the same as those of release_7 (which ran the
-same flow, in two parts), so the report excerpts under `runs/flow/` carry
-release_7's name and hold for both runs.
+    SIGNOFF PASS seguidilla_attn: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The figures below come from release_8 (the same as release_7's) unless another run is named; nothing
-after ab7d08b touches the RTL.
+DRC on seeds 1 and 2 passed as well, and the project's checks after the
+command passed. There is no `signoff/pending`: nothing is open. The
+commits after 0d0a626 add the run's records, the report, the documents, the
+grid-planning tools and a grid trial; none changes the RTL, the constraints
+or a flow stage, so `make signoff` on the head runs the same stages on the
+same inputs.
+
+Sign-off judges power and IR drop at the macros' Liberty power (3.16 to
+3.20 mW each, 31.77 mW for the ten), above the specification's 18.2 mW, so
+the drop is judged at a heavier load than the specification's. The build is
+deterministic: the stage reports and the final database equal those of
+release_7 and release_8, so the report excerpts under `runs/flow/` with
+release_7's name hold for release_9 too.
+
+The figures below come from release_9 (commit 0d0a626) unless another run is
+named; nothing after ab7d08b touches the RTL.
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +58.0 ps worst, at SS | release_8, sign-off `slack`; `runs/flow/release_7_timing.txt` |
-| hold at FF, SS, TT, func and shift | slack >= 0 | met everywhere; +2.5 ps worst, at FF | release_8, sign-off `slack` |
-| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 344.4 / 284.4 / 252.9 ps, extracted | release_8, `make project-checks` (`runs/flow/release_7_clock_tree.txt`) |
-| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 59.1 / 50.4 / 47.5 ps, extracted | release_8, `make project-checks` |
-| clock-pin slew at TT | <= 60 ps | 46.7 ps worst | release_8, sign-off `clocks` |
-| SLVT share of cells | <= 32% | 20.6% (15,313 of 74,422) | release_8 (`runs/flow/release_7_vt_mix.txt`) |
+| setup at SS, TT, FF, func and shift | slack >= 0 | met everywhere; +58.0 ps worst, at SS | release_9, sign-off `slack`; `runs/flow/release_7_timing.txt` |
+| hold at FF, SS, TT, func and shift | slack >= 0 | met everywhere; +2.5 ps worst, at FF | release_9, sign-off `slack` |
+| clock insertion delay, SS / TT / FF | <= 350 ps (plan 300) | 344.4 / 284.4 / 252.9 ps, extracted | release_9, `make project-checks` (`runs/flow/release_7_clock_tree.txt`) |
+| clock skew, SS / TT / FF | <= 80 ps (plan 60) | 59.1 / 50.4 / 47.5 ps, extracted | release_9, `make project-checks` |
+| clock-pin slew at TT | <= 60 ps | 46.7 ps worst | release_9, sign-off `clocks` |
+| SLVT share of cells | <= 32% | 20.6% (15,313 of 74,422) | release_9 (`runs/flow/release_7_vt_mix.txt`) |
 | starting utilization | 46% | 45.8% (outline 277.2 x 207.9 um, 4:3) | floorplan stage, `make project-checks` |
 | die area | <= 57,700 um2 | 57,613 um2 | sign-off figure `die_area_um2` |
-| global-route overflow | 0 | 0 | release_8 |
-| detailed route | no marker | 0 router markers after 8 passes and after both ECO routes; sign-off `routing`: no marker | release_8 (`runs/flow/release_7_route.txt`, `runs/flow/release_7_eco.txt`) |
-| LVS | clean | `lvs` passes | release_8 |
-| DRC | no class beyond a stock block's | none on the default windows, none on seeds 1 and 2 | release_8, sign-off `drc`, `--seed 1` and `--seed 2` (`runs/signoff/release_8*.txt`) |
-| static IR drop per rail | <= 3% | sign-off: not computed (tool row); project stand-in: 2.85% VDD (19.97 mV), 2.51% VSS (17.60 mV) | release_8, `make ir-drop` (`runs/flow/release_7_ir_drop.txt`); open |
-| ring read paths, SS | one cycle, no exception | +480.6 ps at the worst bank (V bank 1); no exception touches them | release_8 (`runs/flow/release_7_ring_reads.txt`) |
+| global-route overflow | 0 | 0 | release_9 |
+| detailed route | no marker | 0 router markers after 8 passes and after both ECO routes; sign-off `routing`: no marker | release_9 (`runs/flow/release_7_route.txt`, `runs/flow/release_7_eco.txt`) |
+| LVS | clean | `lvs` passes | release_9 |
+| DRC | no class beyond a stock block's | none on the default windows, none on seeds 1 and 2 | release_9, sign-off `drc`, `--seed 1` and `--seed 2` (`runs/signoff/release_9*.txt`) |
+| static IR drop per rail | <= 3% | 2.87% VDD (20.1 mV), 2.54% VSS (17.8 mV), at 78.37 mW | release_9, sign-off `ir`; worst nodes by layer in `runs/flow/release_9_ir_layers.txt` |
+| power of the workload | none (macros at or above the specification's figures) | 78.37 mW at TT; macros 31.77 mW (each 3.16 to 3.20 mW, above 2.0 / 1.0 / 1.2 mW) | release_9, sign-off `power` |
+| ring read paths, SS | one cycle, no exception | +480.6 ps at the worst bank (V bank 1); no exception touches them | release_9 (`runs/flow/release_7_ring_reads.txt`) |
 | interior query cube at width 32 | <= 14,500 cycles | 13,904 at width 32 (`make bench-w32`); 27,648 at width 16, which sign-off scales to 13,824 | `make bench-w32`, sign-off goal `cube_cycles_at_width_32` |
 | handoff, last K word to P at the PV array | <= 17 cycles | 13 | sign-off goal `bench_handoff_cycles` |
 | bit-exact against the model | all beats | every bench run passes on RTL, synthesized and routed netlists, also at width 32 | sign-off `bench`, `gatesim`; `make bench-w32` |
 | coverage, mutants | 90% lines and branches, 85% of mutants | 99.9% lines, 99.2% branches, 100% of mutants | sign-off `coverage`, `mutants` |
 | cells | about 50,000 (bar 100,000) | 73,143 synthesized; 74,422 placed and routed | sign-off `size`; `runs/flow/release_7_utilization.txt` |
-| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_8, sign-off `equiv`, `rtl` |
-| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_8, `make scan-flush` |
+| equivalence, rtl comparison | final = synthesized = RTL | both pass on the routed netlist (6 of 41,032 rtl points rest on 20,000 random cycles) | release_9, sign-off `equiv`, `rtl` |
+| scan | full scan, every chain shifts | 8 chains, 12,648 flops, flush 36 of 36 | release_9, `make scan-flush` |
 
-What is closed on release_8: function and coverage, the throughput, latency
-and area goals, outline and utilization, global and detailed routing
-(sign-off `routing`), LVS, equivalence and the rtl comparison on the routed
-netlist, setup and hold in every mode and corner, clock insertion delay,
-skew and slew, the Vt mix, the ring read paths, the scan chains, DRC on the
-default windows and on seeds 1 and 2, and the hand-off views (`views/`,
-equal to the ones built from this database, `signoff run --only rebuilt`;
-`make views-check` passes). `doc/report.rst` is generated from this run.
-What is open, each with a row in `signoff/pending`:
+What is closed on release_9: every target of the table. Function and
+coverage, the throughput, latency and area goals, outline and utilization,
+global and detailed routing (sign-off `routing`), LVS, equivalence and the
+rtl comparison on the routed netlist, setup and hold in every mode and
+corner, clock insertion delay, skew and slew, the Vt mix, the ring read
+paths, the scan chains, power and static IR drop (sign-off `power` and
+`ir`), DRC on the default windows and on seeds 1 and 2, and the hand-off
+views (`views/`, equal to the ones built from this database, sign-off
+`rebuilt`; `make views-check` passes). `doc/report.rst` is generated from
+this run. Nothing is open.
 
-- power and static IR drop: `tool:` rows, as above; the stand-in's figures
-  are the project's own analysis, not sign-off's.
+Margins that are small, all met:
 
-The insertion delay at SS leaves 5.6 ps to the limit of 350 ps, and the hold
-slack at FF is +2.5 ps; both are met, with little margin.
-
-`signoff run signoff/seguidilla_attn.toml --release` on release_8's build
-(`runs/signoff/release_8_release.txt`) gave SIGNOFF FAIL with 28 checks
-passed, `record` among them (the figures equal `runs/signoff.csv`), and only
-`power` and `ir` failed: the release bars allow nothing open, and the two
-`tool:` rows stop there. No release has been made.
+- static IR drop on VDD leaves 0.13% (0.9 mV) of the 3% limit. The worst
+  nodes lie in the cell rows beside the query buffer, where the follow-pin
+  rails end at the macro's halo and are fed from one strap only; about half
+  of their drop is on the M1 and M2 rails (`make ir-layers`). A trial grid
+  with one more M5 and M7 pair at each side of that halo, rebuilt on the
+  routed database, is estimated at 2.18% on VDD and 1.64% on VSS
+  (`runs/trials/query_buffer_feed/`); it is not in the release, and needs a
+  full run of its own.
+- the insertion delay at SS leaves 5.6 ps to the limit of 350 ps, and the
+  hold slack at FF is +2.5 ps.
 
 ## Project checks and views
 
@@ -97,15 +108,17 @@ floorplan stage's `floorplan.txt`. `scripts/check_limits.py` fails on a missed
 limit and on any report it cannot read; `make check-test` (part of `make ci`)
 runs its tests in `tests/checks`. On release_2's excerpts it failed the skew
 at all three corners (96.7 / 88.5 / 84.5 ps); on release_5's and release_6's
-it passes all eight checks, and on release_7's and release_8's too. `make ring-reads` reports the
+it passes all eight checks, and on release_7's, release_8's and release_9's too. `make ring-reads` reports the
 worst setup slack of each ring bank's read path and fails if an exception of
-either SDC touches one. `make ir-drop` is the project's stand-in for
-sign-off's IR check, which sign-off 1.6d does not run on the locked macro
-power: OpenROAD's grid solver on the final database, each rail fed at its M9
-pins, with the power check's instance power and each macro at the
-specification's figure (`flow/tcl/ir_drop.tcl`). On release_2's database, with
-that run's macro power, it read 4.20% on VDD and 2.94% on VSS where sign-off
-read 4.22% and 2.96%. `make signoff` runs all three after `signoff run`.
+either SDC touches one. `make ir-estimate` is a grid-planning estimate of the static drop, for
+judging a grid change before a full run: OpenROAD's grid solver on a
+database, each rail fed at its M9 pins, with the instance power of an
+earlier sign-off power check (`flow/tcl/ir_drop.tcl`). On release_8's
+database it read 19.97 mV on VDD and 17.60 mV on VSS where sign-off's `ir`
+read 20.1 and 17.8 mV. `make ir-layers` adds each rail's grid as a netlist
+and splits the drop of the worst instance terminals by layer and via
+(`scripts/ir_layers.py`). Neither is part of `make signoff`, which runs
+`make project-checks` and `make ring-reads` after `signoff run`.
 
 `make views` builds the hand-off views from the final database (GDS, LEF
 abstract with the M8 and M9 supply pins, netlist, SPEF at SS and FF, Liberty
@@ -137,7 +150,8 @@ the project's checks, report generator and view checks (`tests/checks`,
 | `make signoff` | the full flow, the scan flush, the views, `signoff run` in full (`SIGNOFF_FLAGS=--record` to record), then the project's checks |
 | `make project-checks` | insertion delay, skew, SLVT share and utilization against their limits |
 | `make ring-reads` | worst setup slack of each ring bank's read path; fails if an exception touches one |
-| `make ir-drop` | static IR drop per rail on the final database, the project's stand-in for sign-off's IR check |
+| `make ir-estimate` | static IR drop per rail on a database, a grid-planning estimate (sign-off's `ir` is the figure that counts) |
+| `make ir-layers` | the estimate, then the drop of the worst nodes split by layer and via |
 | `make views-check` | reads the views as integration would |
 | `make report RUN=NAME` | writes `doc/report.rst` from a release run's outputs |
 | `make scan-flush` | traces the scan chains and shifts a pattern through them |
