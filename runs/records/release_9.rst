@@ -122,12 +122,28 @@ query buffer's halo is estimated at 2.18% and 1.64%
 Views
 -----
 
-``make views-record RUN=release_9`` (``runs/views/release_9.txt``): sizes
-and sha256 of the GDS, the LEF abstract, the netlist, the SPEF and Liberty
-at SS and FF, and the SDC of both modes. The LEF, the netlist, both Liberty
-files and both SDC files are byte-identical to release_8's; the GDS and the
-SPEF files differ only in the dates in their headers, and the final database
-is the same file (sha256 ``c9bad678...``).
+``make views-record RUN=release_9`` (``runs/views/release_9.txt``), from the
+final database (sha256 ``c9bad6788b5b7f5ff30ad4511b0905305357d95438b6f273ae402de6da0ee354``):
+
+=========================  =========  ================================================================
+File                       Bytes      sha256
+=========================  =========  ================================================================
+seguidilla_attn.gds        110051342  0e1573c0b6cc2eb90a9560ddaaf0d0eb63b4fbc5734265762452b9ea4515bc26
+seguidilla_attn.lef           124238  8e7558b00d963a87a186f1f8e9dfd74984084a842dad8cc19f724bcb92142e88
+seguidilla_attn.v           15694669  bed738884ccfe12fc48fd2f7c1488e893c697727e5fdd94df3068beb92cd62e6
+seguidilla_attn_SS.spef    114892899  a895b43ef50bfefb1c4a814eb4c0164e6067aac3d1d0ba087354a165f1f8538e
+seguidilla_attn_FF.spef    114892899  e90d60948d6741119243946867738762304752564f7c545c6bf80bf41f3cb804
+seguidilla_attn_SS.lib        393029  96c4b0dbf30805bb32829e8065c3426ce1b8ff5adceb4867fb235a857c19df78
+seguidilla_attn_FF.lib        392306  57944717f3d71297db45b995937f63e2a49b6eb26f25ddeefbe66d3ca05435bf
+seguidilla_attn_func.sdc      240535  19d9aef1f4cd6e330f1476d7a9e6d7ef24d6e1b4900d0ac582d11809af8a4954
+seguidilla_attn_shift.sdc     230998  f50bcfde31f1b478c9cb8512756e328d6b595c1f34892b7836bb745b7edb7e4e
+=========================  =========  ================================================================
+
+The LEF, the netlist, both Liberty files and both SDC files are
+byte-identical to release_8's. The SPEF files differ only in their ``*DATE``
+line; the GDS has the same 11,028,897 records, of which only the library's
+and the 173 structures' date records differ. The final database is the same
+file.
 
 Same as release_7 and release_8
 -------------------------------
