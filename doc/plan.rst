@@ -1294,6 +1294,235 @@ placement of run ``release_1`` this tree read 370 ps of insertion and 54 ps
 of skew at SS on that estimate (``runs/records/release_1.rst``).
 
 
+Power
+=====
+
+Release 1.0 (run ``release_9``) drew 78.37 mW on the workload run in sign-off's
+power check (mode func, TT). The ten macros drew 31.77 mW at their Liberty
+power and the standard cells 46.60 mW: 15.57 mW in the clock network, 19.88
+mW in the registers, 11.15 mW in combinational cells, with 1.56 mW of
+leakage in all. ``scripts/power_groups.tcl`` splits the same per-instance
+figures by unit, and gives each clock buffer to the units whose clock pins
+it reaches (``runs/power/release_9_groups.txt``):
+
+.. list-table:: Power by unit, release 1.0 (mW, run release_9)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Clock
+     - Registers
+     - Combinational
+     - Flops
+     - Falling-edge
+     - Toggles per cycle
+   * - K ring
+     - 1.98
+     - 2.34
+     - 0.14
+     - 1,672
+     - 1,064
+     - 0.037
+   * - V ring
+     - 2.13
+     - 2.34
+     - 0.17
+     - 1,672
+     - 1,064
+     - 0.045
+   * - PV array
+     - 2.39
+     - 3.15
+     - 3.83
+     - 1,535
+     - 0
+     - 0.274
+   * - QK array
+     - 1.42
+     - 3.08
+     - 4.47
+     - 1,324
+     - 0
+     - 0.366
+   * - Softmax
+     - 1.72
+     - 2.57
+     - 1.00
+     - 1,828
+     - 0
+     - 0.019
+   * - Query buffer
+     - 1.31
+     - 1.06
+     - 0.02
+     - 794
+     - 264
+     - 0.006
+   * - Fill unit
+     - 1.41
+     - 1.24
+     - 0.02
+     - 931
+     - 0
+     - 0.004
+   * - Normalizer
+     - 0.99
+     - 1.50
+     - 0.47
+     - 1,035
+     - 0
+     - 0.045
+   * - Result port
+     - 0.74
+     - 0.75
+     - 0.03
+     - 531
+     - 0
+     - 0.011
+   * - Walker
+     - 0.63
+     - 0.85
+     - 0.01
+     - 633
+     - 0
+     - 0.000
+   * - Output buffer
+     - 0.50
+     - 0.64
+     - 0.28
+     - 405
+     - 138
+     - 0.123
+   * - Others
+     - 0.34
+     - 0.37
+     - 0.73
+     - 356
+     - 0
+     -
+   * - Total
+     - 15.57
+     - 19.88
+     - 11.15
+     - 12,716
+     - 2,530
+     - 0.094
+
+Registers toggle rarely (0.094 output toggles per cycle on average), so
+their power is almost all the clock's: a flip-flop whose output never
+toggles draws 1.41 uW at TT from its clock pin alone, and 12,613 flops on
+``clk`` draw about 17.8 mW of the registers' 19.9 mW. The clock network adds
+about 1.2 uW per clock pin. The five unit clock gates save almost nothing in
+the workload, since their enables are on in 99.7% to 99.9% of its cycles.
+What does pay is a gate in front of a register group that holds most of the
+time: 4,934 flops are enable registers with a hold multiplexer, and the 2,530
+falling-edge SRAM input registers load on every falling edge whatever the
+access.
+
+``scripts/enable_duty/run.sh`` binds counters into the bench's workload run
+and counts the cycles in which each load enable is 1 (release 1.0's RTL,
+``runs/power/enable_duty_release_9.txt``; the enable registers of every
+module are listed by ``scripts/enable_duty/list_enables.sh`` in
+``runs/power/enable_registers_release_1_0.txt``):
+
+.. list-table:: Load-enable duty in the workload run (release 1.0's RTL)
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Registers
+     - Enable
+     - Bits
+     - Duty
+   * - Ring bank write data (falling edge), each of 8 banks
+     - bank write next cycle
+     - 256
+     - 0.17%
+   * - Ring bank address (falling edge), each of 8 banks
+     - bank access next cycle
+     - 8
+     - 19.4% to 31.3%
+   * - Ring write register, K and V
+     - write taken
+     - 266
+     - 0.68%
+   * - Query buffer write data and address (falling edge)
+     - write, access next cycle
+     - 256, 6
+     - 0.25%, 3.4%
+   * - Query buffer write register
+     - write taken
+     - 262
+     - 0.25%
+   * - Output buffer write data and address (falling edge)
+     - write, access next cycle
+     - 128, 8
+     - 24.9%, 49.9%
+   * - Output buffer write data and read data registers
+     - PV write, read returned
+     - 128, 128
+     - 24.9%, 24.9%
+   * - Fill write buffer entries 0 and 1
+     - entry loaded
+     - 268, 268
+     - 1.61%, 0.02%
+   * - Result buffer entries 0 to 2
+     - beat pushed
+     - 384
+     - 0% to 0.98%
+   * - Softmax exponent lanes (distance and fraction), 32 groups
+     - lane result, its row parity and key
+     - 10 each
+     - 25% over all 32
+   * - Softmax P vector, running maximum; PV array P codes
+     - lanes valid, P valid
+     - 128 to 512
+     - 1.56%
+   * - Result output register
+     - ``!res_valid || res_ready``
+     - 128
+     - 100%
+   * - Fill input register
+     - every cycle (``fill_valid`` is a port input)
+     - 256
+     - 100%
+
+A gate pays for itself when the clock power that its group no longer draws
+is more than the gate draws on every cycle. For a group of N registers with
+duty d that is N x (1 - d) x 1.41 uW, plus about 1.2 uW for each clock pin of
+the tree below the gate, against about 6 uW for an ICGx8DC clocked on every
+cycle (5.7 uW of internal power in run ``release_9``). So a group pays when
+N x (1 - d) is above 4, which every group in the table does except the
+result output register and the fill input register (duty 100%). Release 1.1
+gates every group above that lies outside the five gated units: the SRAM
+wrappers' address and write-data registers, the ring, query-buffer and
+output-buffer registers, and the fill and result buffer entries, 4,480
+registers behind 30 local gates. That is about 6.1 mW of register clock
+power and about 5 mW of the clock tree's in the workload, against a target
+of 40.0 mW for the standard cells (46.60 mW at release 1.0). The groups
+inside the QK array, softmax, PV array, normalizer and walker pay as well,
+but stay on their unit gates in this release.
+
+Four rules hold for every local gate:
+
+* No register is gated by its own enable. The SRAM wrappers' chip-enable and
+  write-enable registers stay on the free clock, or they could never load
+  the 0 that ends an access. The address is gated on the access and the
+  write data on the write, each by the value that chip enable or write
+  enable takes at the next rising edge, so that the gate is open for the
+  falling edge that samples it.
+* No gate enable depends on a port input in the same cycle. The result
+  buffer's entries are gated on their registered terms (a beat arrives for
+  that entry) and keep the hold multiplexer for ``res_ready``. The result
+  output register and the fill input register stay ungated.
+* No gate is in series with a unit gate. A group inside a gated unit would
+  take a gate of its own on the free clock, with the unit's enable ANDed
+  into its enable.
+* The function does not change. Each gate opens exactly when its registers'
+  old load enable was 1, so removing the hold multiplexer changes no value.
+
+Removing the hold multiplexers took the synthesized netlist from 73,143 to
+70,462 cells.
+
 Power grid
 ==========
 

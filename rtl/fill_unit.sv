@@ -8,6 +8,7 @@
 module fill_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         port_hold,
   input  logic         rq_valid,
   output logic         rq_ready,
@@ -67,15 +68,22 @@ module fill_unit (
 
   // Write buffer, head in entry 0
   logic [1:0]   buffer_count;
-  logic [2:0]   buffer_target [2];
-  logic [4:0]   buffer_slot [2];
-  logic [4:0]   buffer_word [2];
-  logic         buffer_last [2];
-  logic [255:0] buffer_data [2];
+  // Entries are packed vectors: each entry has a clock of its own, which a memory
+  // array's write ports could not have.
+  logic [1:0][2:0]   buffer_target;
+  logic [1:0][4:0]   buffer_slot;
+  logic [1:0][4:0]   buffer_word;
+  logic [1:0]        buffer_last;
+  logic [1:0][255:0] buffer_data;
   logic [2:0]   route_target;       // one-hot: 0 K ring, 1 V ring, 2 query buffer
   logic         buffer_push;
   logic         buffer_pop;
   logic [1:0]   buffer_count_next;
+  logic         entry_shift;
+  logic         entry0_load;
+  logic         entry1_load;
+  logic         entry0_clk;
+  logic         entry1_clk;
 
   // Completion per target (0 K ring, 1 V ring, 2 query buffer)
   logic [2:0]   last_written;
@@ -177,27 +185,48 @@ module fill_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_pop && (buffer_count == 2'd2)) begin
+  // Entry clock gates
+  // Each entry loads on a few cycles of each fill, so each is clocked only then.
+  assign entry_shift = buffer_pop && (buffer_count == 2'd2);
+  assign entry0_load = entry_shift || (buffer_push && (buffer_pop || (buffer_count == 2'd0)));
+  assign entry1_load = buffer_push && (buffer_count_next == 2'd2);
+
+  clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (entry0_load),
+    .test_enable (test_enable),
+    .gclk        (entry0_clk)
+  );
+
+  clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (entry1_load),
+    .test_enable (test_enable),
+    .gclk        (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    if (entry_shift) begin
       buffer_target[0] <= buffer_target[1];
       buffer_slot[0] <= buffer_slot[1];
       buffer_word[0] <= buffer_word[1];
       buffer_last[0] <= buffer_last[1];
       buffer_data[0] <= buffer_data[1];
-    end else if (buffer_push && (buffer_pop || (buffer_count == 2'd0))) begin
+    end else begin
       buffer_target[0] <= route_target;
       buffer_slot[0] <= route_slot;
       buffer_word[0] <= word_count;
       buffer_last[0] <= route_last;
       buffer_data[0] <= input_data;
     end
-    if (buffer_push && (buffer_count_next == 2'd2)) begin
-      buffer_target[1] <= route_target;
-      buffer_slot[1] <= route_slot;
-      buffer_word[1] <= word_count;
-      buffer_last[1] <= route_last;
-      buffer_data[1] <= input_data;
-    end
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    buffer_target[1] <= route_target;
+    buffer_slot[1] <= route_slot;
+    buffer_word[1] <= word_count;
+    buffer_last[1] <= route_last;
+    buffer_data[1] <= input_data;
   end
 
   // Fill ready

@@ -5,6 +5,7 @@
 module out_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         parity,
   input  logic         pv_rd_valid,
   input  logic [7:0]   pv_rd_addr,
@@ -23,9 +24,14 @@ module out_buffer (
   // Macro input registers
   logic         sram_ce;
   logic         sram_we;
+  logic         sram_ce_next;
+  logic         sram_we_next;
   logic [7:0]   sram_addr;
   logic [127:0] sram_wdata;
   logic         read_sampled;
+
+  assign sram_ce_next = pv_rd_valid || pv_wr_valid || nm_rd_grant;
+  assign sram_we_next = pv_wr_valid && !pv_rd_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -33,8 +39,8 @@ module out_buffer (
       sram_we <= 1'b0;
       read_sampled <= 1'b0;
     end else begin
-      sram_ce <= pv_rd_valid || pv_wr_valid || nm_rd_grant;
-      sram_we <= pv_wr_valid && !pv_rd_valid;
+      sram_ce <= sram_ce_next;
+      sram_we <= sram_we_next;
       read_sampled <= sram_ce && !sram_we;
     end
   end
@@ -49,29 +55,47 @@ module out_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pv_wr_valid) begin
-      sram_wdata <= pv_wr_data;
-    end
+  // Write data register, clocked on PV writes only
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (pv_wr_valid),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    sram_wdata <= pv_wr_data;
   end
 
   // Macro
   logic [127:0] sram_rdata;
 
   sram_output u_sram (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .rdata (sram_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .access_next (sram_ce_next),
+    .write_next  (sram_we_next),
+    .ce          (sram_ce),
+    .we          (sram_we),
+    .addr        (sram_addr),
+    .wdata       (sram_wdata),
+    .rdata       (sram_rdata)
   );
 
-  // Read data register
-  always_ff @(posedge clk) begin
-    if (read_sampled) begin
-      rd_data <= sram_rdata;
-    end
+  // Read data register, clocked on reads only
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_sampled),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rd_data <= sram_rdata;
   end
 
 endmodule

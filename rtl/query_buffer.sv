@@ -6,6 +6,7 @@
 module query_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         rd_valid,
   input  logic [5:0]   rd_addr,
   output logic         rd_data_valid,
@@ -23,9 +24,12 @@ module query_buffer (
   logic         write_take;
   logic         write_valid_next;
   logic [5:0]   write_address_next;
+  logic         write_clk;
 
   logic         sram_ce;
   logic         sram_we;
+  logic         sram_ce_next;
+  logic         sram_we_next;
   logic [5:0]   sram_address;
   logic [255:0] sram_rdata;
 
@@ -48,21 +52,30 @@ module query_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_take) begin
-      write_address <= wr_addr;
-      write_data <= wr_data;
-    end
+  // The write register loads only on a take, so its clock is gated by it.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_take),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= wr_addr;
+    write_data <= wr_data;
   end
 
   // Channel registers driving the macro inputs, reads first
+  assign sram_ce_next = rd_valid || write_valid_next;
+  assign sram_we_next = !rd_valid && write_valid_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
     end else begin
-      sram_ce <= rd_valid || write_valid_next;
-      sram_we <= !rd_valid && write_valid_next;
+      sram_ce <= sram_ce_next;
+      sram_we <= sram_we_next;
     end
   end
 
@@ -71,12 +84,15 @@ module query_buffer (
   end
 
   sram_query u_sram (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (sram_we),
-    .addr  (sram_address),
-    .wdata (write_data),
-    .rdata (sram_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .access_next (sram_ce_next),
+    .write_next  (sram_we_next),
+    .ce          (sram_ce),
+    .we          (sram_we),
+    .addr        (sram_address),
+    .wdata       (write_data),
+    .rdata       (sram_rdata)
   );
 
   // Read pipeline and read register

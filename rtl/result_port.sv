@@ -6,6 +6,7 @@
 module result_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         port_hold,
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
@@ -31,7 +32,8 @@ module result_port (
   assign accept = res_valid && res_ready;
 
   // Buffer behind the output register
-  logic [127:0]            buffer_data [BUFFER_DEPTH];
+  // Packed: each entry has a clock of its own, which a memory write port could not have
+  logic [BUFFER_DEPTH-1:0][127:0] buffer_data;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0]   buffer_count;
@@ -63,9 +65,24 @@ module result_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer_data[write_pointer] <= beat_data;
+  // Entry clock gates
+  // push depends on res_ready, a port input of this cycle that comes too late for a gate's
+  // enable. Each entry's gate opens on the registered terms of a push to it, and the entry
+  // keeps its hold multiplexer for the rest.
+  logic [BUFFER_DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (beat_valid && (write_pointer == POINTER_BITS'(entry))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (push) begin
+        buffer_data[entry] <= beat_data;
+      end
     end
   end
 

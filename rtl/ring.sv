@@ -7,6 +7,7 @@
 module ring (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         rd_valid,
   input  logic [4:0]   rd_slot,
   input  logic [4:0]   rd_word,
@@ -31,6 +32,7 @@ module ring (
   logic         write_valid_next;
   logic [1:0]   write_bank_next;
   logic [7:0]   write_address_next;
+  logic         write_clk;
 
   logic [3:0]   read_hit;
   logic [3:0]   write_hit;
@@ -65,12 +67,18 @@ module ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_take) begin
-      write_bank <= wr_slot[1:0];
-      write_address <= {wr_slot[4:2], wr_word};
-      write_data <= wr_data;
-    end
+  // The write register loads only on a take, so its clock is gated by it.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_take),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_bank <= wr_slot[1:0];
+    write_address <= {wr_slot[4:2], wr_word};
+    write_data <= wr_data;
   end
 
   // Bank arbitration, reads first
@@ -100,39 +108,51 @@ module ring (
 
   // Banks
   sram_ring_bank u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_address[0]),
-    .wdata (write_data),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .access_next (read_hit[0] | write_hit[0]),
+    .write_next  (write_hit[0]),
+    .ce          (bank_ce[0]),
+    .we          (bank_we[0]),
+    .addr        (bank_address[0]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[0])
   );
 
   sram_ring_bank u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_address[1]),
-    .wdata (write_data),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .access_next (read_hit[1] | write_hit[1]),
+    .write_next  (write_hit[1]),
+    .ce          (bank_ce[1]),
+    .we          (bank_we[1]),
+    .addr        (bank_address[1]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[1])
   );
 
   sram_ring_bank u_bank2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_address[2]),
-    .wdata (write_data),
-    .rdata (bank_rdata[2])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .access_next (read_hit[2] | write_hit[2]),
+    .write_next  (write_hit[2]),
+    .ce          (bank_ce[2]),
+    .we          (bank_we[2]),
+    .addr        (bank_address[2]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[2])
   );
 
   sram_ring_bank u_bank3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_address[3]),
-    .wdata (write_data),
-    .rdata (bank_rdata[3])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .access_next (read_hit[3] | write_hit[3]),
+    .write_next  (write_hit[3]),
+    .ce          (bank_ce[3]),
+    .we          (bank_we[3]),
+    .addr        (bank_address[3]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[3])
   );
 
   // Read pipeline: channel register, macro access

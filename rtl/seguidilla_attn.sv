@@ -434,6 +434,7 @@ module seguidilla_attn #(
   fill_unit u_fill (
     .clk             (clk),
     .rst             (rst_fill),
+    .test_enable     (scan_en),
     .port_hold       (port_hold),
     .rq_valid        (rq_valid),
     .rq_ready        (rq_ready),
@@ -472,6 +473,7 @@ module seguidilla_attn #(
   ring u_k_ring (
     .clk           (clk),
     .rst           (rst_ring_k),
+    .test_enable   (scan_en),
     .rd_valid      (k_rd_valid),
     .rd_slot       (k_rd_slot),
     .rd_word       (k_rd_word),
@@ -491,6 +493,7 @@ module seguidilla_attn #(
   ring u_v_ring (
     .clk           (clk),
     .rst           (rst_ring_v),
+    .test_enable   (scan_en),
     .rd_valid      (v_rd_valid),
     .rd_slot       (v_rd_slot),
     .rd_word       (v_rd_word),
@@ -510,6 +513,7 @@ module seguidilla_attn #(
   query_buffer u_query_buffer (
     .clk           (clk),
     .rst           (rst_qbuf),
+    .test_enable   (scan_en),
     .rd_valid      (q_rd_valid),
     .rd_addr       (q_rd_addr),
     .rd_data_valid (q_data_valid),
@@ -582,6 +586,7 @@ module seguidilla_attn #(
   out_buffer u_out_buffer (
     .clk         (clk),
     .rst         (rst_obuf),
+    .test_enable (scan_en),
     .parity      (parity),
     .pv_rd_valid (o_rd_valid),
     .pv_rd_addr  (o_rd_addr),
@@ -619,6 +624,7 @@ module seguidilla_attn #(
   result_port u_result_port (
     .clk             (clk),
     .rst             (rst_result),
+    .test_enable     (scan_en),
     .port_hold       (port_hold),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),

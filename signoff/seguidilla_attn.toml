@@ -10,6 +10,13 @@ synth = "$flow/results/asap7/seguidilla_attn/base/1_synth.v"
 odb = "$flow/final/seguidilla_attn.odb"
 gds = "$flow/final/seguidilla_attn.gds"
 
+# Power recovery of release 1.1: the standard cells' power on the workload run (mode func,
+# TT), the total less the macros', at most 40.0 mW, against 46.60 mW at release 1.0.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 40.0
+
 # Macros: kit views, own simulation models
 [[macro]]
 name = "fakeram7_256x256"

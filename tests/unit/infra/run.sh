@@ -101,10 +101,15 @@ mutants=(
   "wrappers@tb/models/fakeram7_256x256.sv@    if (ce_in) begin@    rd_out <= 'x;\n    if (ce_in) begin@read_hold@"
   "wrappers@tb/models/fakeram7_256x256.sv@if (in_k_ring && !we_in@if (!we_in@probe_k_ring@"
   "wrappers@tb/models/fakeram_256x128.sv@record_obuf_write({24'd0, addr_in});@record_obuf_write(32'd0);@probe_obuf@"
-  "wrappers@rtl/sram_ring_bank.sv@(negedge clk)@(posedge clk)@ring_latency@"
+  "wrappers@rtl/sram_ring_bank.sv@(negedge clk)@(posedge clk)@probe_k_ring,enables_fall_ring@"
   "wrappers@rtl/sram_output.sv@.wd_in   (wdata_fall)@.wd_in   (~wdata_fall)@query_output_round_trip@"
   "wrappers@rtl/clock_gate.sv@.SE   (test_enable)@.SE   (1'b0)@clock_gate@"
   "wrappers@rtl/clock_gate.sv@.ENA  (enable)@.ENA  (1'b1)@clock_gate@"
+  "wrappers@rtl/sram_ring_bank.sv@(negedge clk) begin\n    ce_fall <= ce;@(negedge address_clk) begin\n    ce_fall <= ce;@enables_fall_ring@"
+  "wrappers@rtl/sram_query.sv@(negedge clk) begin\n    ce_fall <= ce;@(negedge data_clk) begin\n    ce_fall <= ce;@enables_fall_query@"
+  "wrappers@rtl/sram_output.sv@(negedge clk) begin\n    ce_fall <= ce;@(negedge address_clk) begin\n    ce_fall <= ce;@enables_fall_output@"
+  "wrappers@rtl/sram_ring_bank.sv@.enable      (write_next)@.enable      (1'b1)@write_data_held@"
+  "wrappers@rtl/sram_query.sv@.enable      (access_next)@.enable      (1'b1)@address_held@"
 )
 
 # One mutant: build, run, and require its check to fail

@@ -22,32 +22,45 @@ module tb_wrappers;
   endfunction
 
   // Ring banks under K-ring and V-ring instance names
+  // Every macro input comes from a bench register loaded at the rising edge from its _next
+  // value, as in the RTL, so the wrappers' gate enables (the _next values of ce and we) are
+  // valid before the edge.
   logic         ring_ce;
   logic         ring_we;
   logic [7:0]   ring_addr;
   logic [255:0] ring_wdata;
+  logic         ring_ce_next;
+  logic         ring_we_next;
+  logic [7:0]   ring_addr_next;
+  logic [255:0] ring_wdata_next;
   logic [255:0] k_rdata;
   logic [255:0] v_rdata;
 
   if (1) begin : u_k_ring
     sram_ring_bank u_bank0 (
-      .clk   (clk),
-      .ce    (ring_ce),
-      .we    (ring_we),
-      .addr  (ring_addr),
-      .wdata (ring_wdata),
-      .rdata (k_rdata)
+      .clk         (clk),
+      .test_enable (1'b0),
+      .access_next (ring_ce_next),
+      .write_next  (ring_we_next),
+      .ce          (ring_ce),
+      .we          (ring_we),
+      .addr        (ring_addr),
+      .wdata       (ring_wdata),
+      .rdata       (k_rdata)
     );
   end
 
   if (1) begin : u_v_ring
     sram_ring_bank u_bank0 (
-      .clk   (clk),
-      .ce    (ring_ce),
-      .we    (ring_we),
-      .addr  (ring_addr),
-      .wdata (ring_wdata),
-      .rdata (v_rdata)
+      .clk         (clk),
+      .test_enable (1'b0),
+      .access_next (ring_ce_next),
+      .write_next  (ring_we_next),
+      .ce          (ring_ce),
+      .we          (ring_we),
+      .addr        (ring_addr),
+      .wdata       (ring_wdata),
+      .rdata       (v_rdata)
     );
   end
 
@@ -62,23 +75,53 @@ module tb_wrappers;
   logic [7:0]   output_addr;
   logic [127:0] output_wdata;
   logic [127:0] output_rdata;
+  logic         query_ce_next;
+  logic         query_we_next;
+  logic [5:0]   query_addr_next;
+  logic [255:0] query_wdata_next;
+  logic         output_ce_next;
+  logic         output_we_next;
+  logic [7:0]   output_addr_next;
+  logic [127:0] output_wdata_next;
+
+  // Input registers of the bench
+  always @(posedge clk) begin
+    ring_ce <= ring_ce_next;
+    ring_we <= ring_we_next;
+    ring_addr <= ring_addr_next;
+    ring_wdata <= ring_wdata_next;
+    query_ce <= query_ce_next;
+    query_we <= query_we_next;
+    query_addr <= query_addr_next;
+    query_wdata <= query_wdata_next;
+    output_ce <= output_ce_next;
+    output_we <= output_we_next;
+    output_addr <= output_addr_next;
+    output_wdata <= output_wdata_next;
+  end
 
   sram_query u_query (
-    .clk   (clk),
-    .ce    (query_ce),
-    .we    (query_we),
-    .addr  (query_addr),
-    .wdata (query_wdata),
-    .rdata (query_rdata)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .access_next (query_ce_next),
+    .write_next  (query_we_next),
+    .ce          (query_ce),
+    .we          (query_we),
+    .addr        (query_addr),
+    .wdata       (query_wdata),
+    .rdata       (query_rdata)
   );
 
   sram_output u_output (
-    .clk   (clk),
-    .ce    (output_ce),
-    .we    (output_we),
-    .addr  (output_addr),
-    .wdata (output_wdata),
-    .rdata (output_rdata)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .access_next (output_ce_next),
+    .write_next  (output_we_next),
+    .ce          (output_ce),
+    .we          (output_we),
+    .addr        (output_addr),
+    .wdata       (output_wdata),
+    .rdata       (output_rdata)
   );
 
   // Clock gate
@@ -104,12 +147,26 @@ module tb_wrappers;
     #0.1;
   endtask
 
-  // Drive all inputs as registers launched at a rising edge
+  // Inputs for the next rising edge; the bench registers take them there
   task automatic drive_ring(input logic ce, input logic we, input logic [7:0] addr, input logic [255:0] data);
-    ring_ce <= ce;
-    ring_we <= we;
-    ring_addr <= addr;
-    ring_wdata <= data;
+    ring_ce_next <= ce;
+    ring_we_next <= we;
+    ring_addr_next <= addr;
+    ring_wdata_next <= data;
+  endtask
+
+  task automatic drive_query(input logic ce, input logic we, input logic [5:0] addr, input logic [255:0] data);
+    query_ce_next <= ce;
+    query_we_next <= we;
+    query_addr_next <= addr;
+    query_wdata_next <= data;
+  endtask
+
+  task automatic drive_output(input logic ce, input logic we, input logic [7:0] addr, input logic [127:0] data);
+    output_ce_next <= ce;
+    output_we_next <= we;
+    output_addr_next <= addr;
+    output_wdata_next <= data;
   endtask
 
   function automatic logic [255:0] pattern(input int seed);
@@ -121,14 +178,13 @@ module tb_wrappers;
   endfunction
 
   // Ring bank: replace on write, old word on a write, hold with ce = 0, latency 2
-  // Inputs change just after rising edges, and a check at the falling edge sees the value
-  // that a register takes at the next rising edge.
+  // Each drive takes effect at the next rising edge, and a check at the falling edge sees the
+  // value that a register takes at the next rising edge.
   task automatic test_ring_bank();
     logic [255:0] first;
     logic [255:0] second;
     first = pattern(1);
     second = ~first & pattern(2);
-    launch_step();
     drive_ring(1'b1, 1'b1, 8'd31, first);
     launch_step();
     drive_ring(1'b1, 1'b1, 8'd31, second);
@@ -137,12 +193,13 @@ module tb_wrappers;
     launch_step();
     // Launch edge a of the read
     drive_ring(1'b1, 1'b0, 8'd31, '0);
+    launch_step();
     @(negedge clk);
     if (k_rdata !== second) begin
       fail("write_returns_old_word", "a write did not return the old word");
     end
-    launch_step();
     drive_ring(1'b0, 1'b0, 8'd0, '0);
+    launch_step();
     @(negedge clk);
     // Taken by a register at a+2
     if (k_rdata !== first || v_rdata !== first) begin
@@ -154,7 +211,6 @@ module tb_wrappers;
       fail("read_hold", "rd_out did not hold with ce = 0");
     end
     // Replace, not OR: 'second' has no bit in common with 'first'
-    launch_step();
     drive_ring(1'b1, 1'b1, 8'd7, first);
     launch_step();
     drive_ring(1'b1, 1'b1, 8'd7, second);
@@ -162,6 +218,7 @@ module tb_wrappers;
     drive_ring(1'b1, 1'b0, 8'd7, '0);
     launch_step();
     drive_ring(1'b0, 1'b0, 8'd0, '0);
+    launch_step();
     @(negedge clk);
     if (k_rdata !== second) begin
       fail("write_replaces", "a write did not replace the word");
@@ -175,25 +232,19 @@ module tb_wrappers;
     int obuf_before;
     k_reads_before = tb_probe_pkg::k_word31_read_time.size();
     obuf_before = tb_probe_pkg::obuf_write_addr.size();
-    launch_step();
     drive_ring(1'b1, 1'b0, 8'd63, '0);
     launch_step();
     drive_ring(1'b1, 1'b0, 8'd62, '0);
-    sample_time = $realtime - 0.1;
     launch_step();
+    sample_time = $realtime - 0.1;
     drive_ring(1'b1, 1'b1, 8'd95, '0);
     launch_step();
     drive_ring(1'b0, 1'b0, 8'd0, '0);
-    output_ce <= 1'b1;
-    output_we <= 1'b1;
-    output_addr <= 8'd200;
-    output_wdata <= 128'h1234;
+    drive_output(1'b1, 1'b1, 8'd200, 128'h1234);
     launch_step();
-    output_ce <= 1'b1;
-    output_we <= 1'b0;
-    output_addr <= 8'd201;
+    drive_output(1'b1, 1'b0, 8'd201, '0);
     launch_step();
-    output_ce <= 1'b0;
+    drive_output(1'b0, 1'b0, 8'd0, '0);
     repeat (3) launch_step();
     if (tb_probe_pkg::k_word31_read_time.size() != k_reads_before + 1) begin
       fail("probe_k_ring", $sformatf("%0d K-ring word-31 reads recorded, expected 1",
@@ -211,24 +262,83 @@ module tb_wrappers;
 
   // Query buffer and output buffer round trip
   task automatic test_query_output();
+    drive_query(1'b1, 1'b1, 6'd63, pattern(5));
+    drive_output(1'b1, 1'b1, 8'd255, pattern(6)[127:0]);
     launch_step();
-    query_ce <= 1'b1;
-    query_we <= 1'b1;
-    query_addr <= 6'd63;
-    query_wdata <= pattern(5);
-    output_ce <= 1'b1;
-    output_we <= 1'b1;
-    output_addr <= 8'd255;
-    output_wdata <= pattern(6)[127:0];
+    drive_query(1'b1, 1'b0, 6'd63, '0);
+    drive_output(1'b1, 1'b0, 8'd255, '0);
     launch_step();
-    query_we <= 1'b0;
-    output_we <= 1'b0;
+    drive_query(1'b0, 1'b0, 6'd0, '0);
+    drive_output(1'b0, 1'b0, 8'd0, '0);
     launch_step();
-    query_ce <= 1'b0;
-    output_ce <= 1'b0;
     @(negedge clk);
     if (query_rdata !== pattern(5) || output_rdata !== pattern(6)[127:0]) begin
       fail("query_output_round_trip", "query or output buffer returned a wrong word");
+    end
+  endtask
+
+  // Gated input registers of every wrapper
+  // A write, then a read with other write data, then an idle cycle with another address.
+  // After the falling edge of each launch the macro's inputs are checked: chip enable and
+  // write enable follow ce and we on every cycle, so both are 0 on the first idle cycle; the
+  // write data changes only on a write and the address only on an access.
+  task automatic test_gated_inputs();
+    logic [255:0] written;
+    logic [255:0] other;
+    written = pattern(11);
+    other = ~written;
+    drive_ring(1'b1, 1'b1, 8'd40, written);
+    drive_query(1'b1, 1'b1, 6'd40, written);
+    drive_output(1'b1, 1'b1, 8'd40, written[127:0]);
+    launch_step();
+    drive_ring(1'b1, 1'b0, 8'd41, other);
+    drive_query(1'b1, 1'b0, 6'd41, other);
+    drive_output(1'b1, 1'b0, 8'd41, other[127:0]);
+    @(negedge clk);
+    #0.1;
+    check_inputs("write", 1'b1, 1'b1, 8'd40, written);
+    launch_step();
+    drive_ring(1'b0, 1'b0, 8'd42, written);
+    drive_query(1'b0, 1'b0, 6'd42, written);
+    drive_output(1'b0, 1'b0, 8'd42, written[127:0]);
+    @(negedge clk);
+    #0.1;
+    check_inputs("read", 1'b1, 1'b0, 8'd41, written);
+    launch_step();
+    drive_ring(1'b0, 1'b0, 8'd43, other);
+    drive_query(1'b0, 1'b0, 6'd43, other);
+    drive_output(1'b0, 1'b0, 8'd43, other[127:0]);
+    @(negedge clk);
+    #0.1;
+    check_inputs("first idle", 1'b0, 1'b0, 8'd41, written);
+    launch_step();
+    @(negedge clk);
+    #0.1;
+    check_inputs("second idle", 1'b0, 1'b0, 8'd41, written);
+    launch_step();
+  endtask
+
+  task automatic check_inputs(input string step, input logic ce, input logic we, input logic [7:0] addr,
+                              input logic [255:0] data);
+    if (u_k_ring.u_bank0.u_macro.ce_in !== ce || u_k_ring.u_bank0.u_macro.we_in !== we) begin
+      fail("enables_fall_ring", $sformatf("%s: ring bank ce_in %b we_in %b", step,
+                                          u_k_ring.u_bank0.u_macro.ce_in, u_k_ring.u_bank0.u_macro.we_in));
+    end
+    if (u_query.u_macro.ce_in !== ce || u_query.u_macro.we_in !== we) begin
+      fail("enables_fall_query", $sformatf("%s: query buffer ce_in %b we_in %b", step,
+                                           u_query.u_macro.ce_in, u_query.u_macro.we_in));
+    end
+    if (u_output.u_macro.ce_in !== ce || u_output.u_macro.we_in !== we) begin
+      fail("enables_fall_output", $sformatf("%s: output buffer ce_in %b we_in %b", step,
+                                            u_output.u_macro.ce_in, u_output.u_macro.we_in));
+    end
+    if (u_k_ring.u_bank0.u_macro.addr_in !== addr || u_query.u_macro.addr_in !== addr[5:0]
+        || u_output.u_macro.addr_in !== addr) begin
+      fail("address_held", $sformatf("%s: address not the last access's", step));
+    end
+    if (u_k_ring.u_bank0.u_macro.wd_in !== data || u_query.u_macro.wd_in !== data
+        || u_output.u_macro.wd_in !== data[127:0]) begin
+      fail("write_data_held", $sformatf("%s: write data not the last write's", step));
     end
   endtask
 
@@ -275,22 +385,23 @@ module tb_wrappers;
   endtask
 
   initial begin
-    ring_ce = 1'b0;
-    ring_we = 1'b0;
-    ring_addr = '0;
-    ring_wdata = '0;
-    query_ce = 1'b0;
-    query_we = 1'b0;
-    query_addr = '0;
-    query_wdata = '0;
-    output_ce = 1'b0;
-    output_we = 1'b0;
-    output_addr = '0;
-    output_wdata = '0;
+    ring_ce_next = 1'b0;
+    ring_we_next = 1'b0;
+    ring_addr_next = '0;
+    ring_wdata_next = '0;
+    query_ce_next = 1'b0;
+    query_we_next = 1'b0;
+    query_addr_next = '0;
+    query_wdata_next = '0;
+    output_ce_next = 1'b0;
+    output_we_next = 1'b0;
+    output_addr_next = '0;
+    output_wdata_next = '0;
     repeat (3) @(posedge clk);
     test_ring_bank();
     test_probes();
     test_query_output();
+    test_gated_inputs();
     test_clock_gate();
     if (errors == 0) begin
       $display("WRAPPERS PASS");
