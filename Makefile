@@ -337,6 +337,34 @@ ir-layers:
 		--spice $(FLOW_REPORTS)/ir_spice/VDD.sp --spice $(FLOW_REPORTS)/ir_spice/VSS.sp \
 		--nodes 6 --out $(FLOW_REPORTS)/ir_layers.txt
 
+# Power before sign-off (scripts/power_estimate.tcl)
+#
+#   make gate-duty       the open duty of every clock gate in the bench's workload run
+#                        (scripts/enable_duty/run.sh with gate_binds.sv), build/power/gate_duty.txt
+#   make power-estimate  power at TT of a database before sign-off, each gate's output at its
+#                        measured duty and other nets at the registers' mean toggle rate;
+#                        POWER_DB is the database (the clock-tree stage's by default), and the
+#                        report is $(FLOW_REPORTS)/power_estimate_NAME.txt for POWER_DB NAME.odb
+#
+# Compare estimates of the same kind on two databases; sign-off's power check is the figure
+# that counts.
+POWER_BUILD := build/power
+GATE_DUTY ?= $(POWER_BUILD)/gate_duty.txt
+POWER_DB ?= $(FLOW_CTS)
+
+.PHONY: gate-duty power-estimate
+gate-duty:
+	scripts/enable_duty/run.sh . $(POWER_BUILD)/gate_duty_bench $(GATE_DUTY) "" scripts/enable_duty/gate_binds.sv
+
+power-estimate:
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@test -f $(GATE_DUTY) || { echo "power estimate: $(GATE_DUTY) is missing, run make gate-duty"; exit 1; }
+	@$(FLOW_ENV) FLOW_IN=$(abspath $(POWER_DB)) GATE_DUTY=$(abspath $(GATE_DUTY)) \
+		REPORT_OUT=$(abspath $(FLOW_REPORTS))/power_estimate_$(basename $(notdir $(POWER_DB))).txt \
+		$(OPENROAD_RUN) $(abspath scripts/power_estimate.tcl) > $(FLOW_LOGS)/power_estimate.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/power_estimate.log; exit 1; }
+	@cat $(FLOW_REPORTS)/power_estimate_$(basename $(notdir $(POWER_DB))).txt
+
 # ------------------------------------------------------------------------------
 # End of project checks
 # ------------------------------------------------------------------------------

@@ -9,6 +9,7 @@
     "rtl/exp_table.sv",
     "rtl/fill_unit.sv",
     "rtl/fp32_acc.sv",
+    "rtl/gated_register.sv",
     "rtl/normalizer.sv",
     "rtl/out_buffer.sv",
     "rtl/pv_array.sv",

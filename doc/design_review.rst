@@ -257,3 +257,91 @@ It is fixed in :doc:`plan` and covered like the findings above.
        an exact sticky bit, and a result that rounds to zero is +0.
      - Bench run ``arith``, case ``underflow``
      - Passed on commit 13d4fe2
+
+Review of the power recovery
+============================
+
+The clock gates of release 1.1 changed the architecture, so the plan of that
+change (the power section of :doc:`plan`) was reviewed in the same way before
+its RTL was written. The reviewer found six serious cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 16 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - P1
+     - An SRAM wrapper's chip-enable or write-enable register behind the
+       access gate never loads the 0 that ends an access, so the macro
+       stays selected, or rewrites its last word, on every idle cycle.
+       Equivalence, the top-level bench and the macro models' power (every
+       edge charged) all miss it.
+     - Serious
+     - Chip-enable and write-enable registers stay on the free clock. The
+       address is gated on the access and the write data on the write.
+     - Wrapper unit bench (``tests/unit/infra``, check ``enables_fall_*``),
+       with a mutant of each wrapper that puts chip enable behind a gate
+     - Passed on commit c66072e: the checks pass and the three mutants
+       are caught
+   * - P2
+     - The clock-tree script joins each macro's clock to the leaf that
+       reaches most of its wrapper's flops, which is the write-data leaf
+       once gated, so reads would return stale words; it also moves every
+       gate to the tap and stops when a gate does not drive one root buffer.
+     - Serious
+     - Macro clock pins are chosen from the free clock only, and the stage
+       fails if a gate lies above one. Only the five unit gates move to the
+       tap; each local gate takes the place of a spine or leaf buffer of
+       the free tree.
+     - The clock-tree stage's own check, then sign-off's gate-level
+       simulation and equivalence
+     - Open until the release run
+   * - P3
+     - Release 1.0's latest sink at SS is a ring write-data register (344.4
+       ps of 350). A gate on that branch adds about 38 ps at SS, and stage
+       readings differ from extraction by more than the margin (CTS 393.5
+       ps, global route 333.2 ps, extracted 344.4 ps).
+     - Serious
+     - A gate takes the place of a buffer, so no branch gets a stage more.
+       The write-data branch is budgeted by name in :doc:`plan` and each
+       stage is judged against release 1.0's reading at the same stage.
+     - The insertion and skew check at SS, TT and FF on the release run
+     - Open until the release run
+   * - P4
+     - The result port loads on ``!res_valid || res_ready``. A gate at the
+       tap needs its enable about 100 ps before the register's clock edge,
+       where the ``res_ready`` path has +78 ps.
+     - Serious
+     - No gate enable depends on a port input in the same cycle. The result
+       entries' gates open on the registered terms of a push and keep the
+       hold multiplexer for ``res_ready``; the result output register and
+       the fill input register stay ungated.
+     - Sign-off's slack check on the gates' enable pins
+     - Open until the release run
+   * - P5
+     - Views taken from the release run leave release 1.0's Liberty in the
+       release commit, so sign-off's ``rebuilt`` check fails; pending rows
+       for mutants fail the run or leave it open, which ``--release``
+       refuses.
+     - Serious
+     - One full build first, its views committed, then the clean-clone
+       release run. No pending row for mutants.
+     - The release run's ``rebuilt`` and ``mutants`` checks
+     - Open until the release run
+   * - P6
+     - A register group inside a gated unit behind a gate of its own on the
+       unit's gated clock puts two gates in series: a level more than its
+       neighbours, and the clock-tree script would move the inner gate to
+       the tap, off its unit's clock.
+     - Serious
+     - No gate is in series with a unit gate: such a group takes one gate on
+       the free clock with the unit's enable ANDed into its enable. No group
+       inside a unit is gated in release 1.1.
+     - The clock-tree stage fails if a local gate is found behind another
+       gate
+     - Open until the release run

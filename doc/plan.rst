@@ -1089,6 +1089,47 @@ reset. Without that term, a unit whose gate was closed would keep its state
 through a reset, and a random valid bit at power-up would become an extra
 result beat. The ICG test enable is ``scan_en``.
 
+Local gates, also behind ``clock_gate`` and with ``scan_en`` as test enable,
+sit on the free clock in front of register groups that hold for most cycles
+(see :ref:`power`). A group is a ``gated_register``, which gates its register
+in slices of at most 32 bits with a gate each, so that every gate drives its
+registers directly, in the place of one leaf buffer of the clock tree. Each
+gate's enable is the old load enable of its group, so it needs no reset term:
+the groups have no reset.
+
+.. list-table:: Gated registers
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Register
+     - Enable
+     - Bits and gates
+   * - ``u_address`` in each SRAM wrapper (10)
+     - ``access_next``, the chip enable of the next cycle
+     - 6 or 8, one gate
+   * - ``u_write_data`` in each SRAM wrapper (10)
+     - ``write_next``, the write enable of the next cycle
+     - 256 (8 gates) or 128 (4 gates)
+   * - ``u_write_register`` in each ring and the query buffer (3)
+     - A write taken (``write_take``)
+     - 266 or 262 (9 gates)
+   * - ``u_write_register``, ``u_read_register`` in the output buffer
+     - PV write, read data returned
+     - 128 each (4 gates)
+   * - ``u_entry0``, ``u_entry1`` in the fill unit
+     - The entry loaded
+     - 270 each (9 gates)
+   * - ``g_entry[i].u_entry`` in the result port (3)
+     - A beat arriving while entry i is the write entry
+     - 128 each (4 gates), with the hold multiplexer for ``res_ready``
+
+That is 4,480 registers behind 151 gates. An SRAM wrapper's gates close for
+the falling edge of a cycle in which the macro is not accessed, or not
+written. ``access_next`` and ``write_next`` come from the same logic as the
+chip-enable and write-enable channel registers' inputs, so they are valid
+before the rising edge that precedes that falling edge, while the gate's
+latch is open.
+
 Scan
 ----
 
@@ -1271,7 +1312,7 @@ so they are replaced: the leaf buffers are cut into at most four parts per
 level, each driven by a BUFx24 at its centre, until a part holds at most 16
 leaf buffers.
 
-The five clock gates sit at the tap, beside one BUFx24 that feeds only them,
+The five unit clock gates sit at the tap, beside one BUFx24 that feeds only them,
 and each gate drives a single wire to its tree's root buffer at the centre of
 that tree's leaf buffers. A gated tree then has as many stages below the tap
 as the free tree (gate, root, spine and leaf against root, two spines and
@@ -1283,6 +1324,14 @@ own beside the pin, driven from the same net as the leaf buffer of its input
 registers. The scan chains are then reordered by clock leaf, which leaves
 fewer links between flops of different leaves and so fewer hold buffers.
 
+The tree builder puts the local gates on the unit gates' tree. They leave it:
+each local gate drives its registers directly from their centre and joins
+the free tree's leaf buffers when that tree's levels are rebuilt, so its
+registers see as many cells below the tap as the free registers beside them
+(root, two spines, and the gate in the place of the leaf buffer). The gate is
+ICGx8DC in SLVT for more than 15 registers and ICGx4DC below. The stage fails
+if a macro clock pin, or a gate, lies behind another gate.
+
 After global routing, and again on extracted wires in the ECO stage, the
 early leaves are delayed so that every sink falls within 60 ps of the latest
 one. The latest sink never moves, so this never adds insertion delay.
@@ -1293,6 +1342,8 @@ which reads about 50 ps more insertion than extraction after routing. On the
 placement of run ``release_1`` this tree read 370 ps of insertion and 54 ps
 of skew at SS on that estimate (``runs/records/release_1.rst``).
 
+
+.. _power:
 
 Power
 =====
@@ -1496,7 +1547,7 @@ result output register and the fill input register (duty 100%). Release 1.1
 gates every group above that lies outside the five gated units: the SRAM
 wrappers' address and write-data registers, the ring, query-buffer and
 output-buffer registers, and the fill and result buffer entries, 4,480
-registers behind 30 local gates. That is about 6.1 mW of register clock
+registers behind 151 local gates. That is about 6.1 mW of register clock
 power and about 5 mW of the clock tree's in the workload, against a target
 of 40.0 mW for the standard cells (46.60 mW at release 1.0). The groups
 inside the QK array, softmax, PV array, normalizer and walker pay as well,

@@ -82,8 +82,6 @@ module fill_unit (
   logic         entry_shift;
   logic         entry0_load;
   logic         entry1_load;
-  logic         entry0_clk;
-  logic         entry1_clk;
 
   // Completion per target (0 K ring, 1 V ring, 2 query buffer)
   logic [2:0]   last_written;
@@ -191,43 +189,26 @@ module fill_unit (
   assign entry0_load = entry_shift || (buffer_push && (buffer_pop || (buffer_count == 2'd0)));
   assign entry1_load = buffer_push && (buffer_count_next == 2'd2);
 
-  clock_gate u_entry0_gate (
+  gated_register #(
+    .WIDTH (270)
+  ) u_entry0 (
     .clk         (clk),
     .enable      (entry0_load),
     .test_enable (test_enable),
-    .gclk        (entry0_clk)
+    .d           (entry_shift ? {buffer_data[1], buffer_target[1], buffer_slot[1], buffer_word[1], buffer_last[1]}
+                              : {input_data, route_target, route_slot, word_count, route_last}),
+    .q           ({buffer_data[0], buffer_target[0], buffer_slot[0], buffer_word[0], buffer_last[0]})
   );
 
-  clock_gate u_entry1_gate (
+  gated_register #(
+    .WIDTH (270)
+  ) u_entry1 (
     .clk         (clk),
     .enable      (entry1_load),
     .test_enable (test_enable),
-    .gclk        (entry1_clk)
+    .d           ({input_data, route_target, route_slot, word_count, route_last}),
+    .q           ({buffer_data[1], buffer_target[1], buffer_slot[1], buffer_word[1], buffer_last[1]})
   );
-
-  always_ff @(posedge entry0_clk) begin
-    if (entry_shift) begin
-      buffer_target[0] <= buffer_target[1];
-      buffer_slot[0] <= buffer_slot[1];
-      buffer_word[0] <= buffer_word[1];
-      buffer_last[0] <= buffer_last[1];
-      buffer_data[0] <= buffer_data[1];
-    end else begin
-      buffer_target[0] <= route_target;
-      buffer_slot[0] <= route_slot;
-      buffer_word[0] <= word_count;
-      buffer_last[0] <= route_last;
-      buffer_data[0] <= input_data;
-    end
-  end
-
-  always_ff @(posedge entry1_clk) begin
-    buffer_target[1] <= route_target;
-    buffer_slot[1] <= route_slot;
-    buffer_word[1] <= word_count;
-    buffer_last[1] <= route_last;
-    buffer_data[1] <= input_data;
-  end
 
   // Fill ready
   // With no write taken from now on, the buffer must still hold the word in the

@@ -56,18 +56,15 @@ module out_buffer (
   end
 
   // Write data register, clocked on PV writes only
-  logic write_clk;
-
-  clock_gate u_write_gate (
+  gated_register #(
+    .WIDTH (128)
+  ) u_write_register (
     .clk         (clk),
     .enable      (pv_wr_valid),
     .test_enable (test_enable),
-    .gclk        (write_clk)
+    .d           (pv_wr_data),
+    .q           (sram_wdata)
   );
-
-  always_ff @(posedge write_clk) begin
-    sram_wdata <= pv_wr_data;
-  end
 
   // Macro
   logic [127:0] sram_rdata;
@@ -85,17 +82,14 @@ module out_buffer (
   );
 
   // Read data register, clocked on reads only
-  logic read_clk;
-
-  clock_gate u_read_gate (
+  gated_register #(
+    .WIDTH (128)
+  ) u_read_register (
     .clk         (clk),
     .enable      (read_sampled),
     .test_enable (test_enable),
-    .gclk        (read_clk)
+    .d           (sram_rdata),
+    .q           (rd_data)
   );
-
-  always_ff @(posedge read_clk) begin
-    rd_data <= sram_rdata;
-  end
 
 endmodule

@@ -24,7 +24,6 @@ module query_buffer (
   logic         write_take;
   logic         write_valid_next;
   logic [5:0]   write_address_next;
-  logic         write_clk;
 
   logic         sram_ce;
   logic         sram_we;
@@ -53,17 +52,15 @@ module query_buffer (
   end
 
   // The write register loads only on a take, so its clock is gated by it.
-  clock_gate u_write_gate (
+  gated_register #(
+    .WIDTH (262)
+  ) u_write_register (
     .clk         (clk),
     .enable      (write_take),
     .test_enable (test_enable),
-    .gclk        (write_clk)
+    .d           ({wr_data, wr_addr}),
+    .q           ({write_data, write_address})
   );
-
-  always_ff @(posedge write_clk) begin
-    write_address <= wr_addr;
-    write_data <= wr_data;
-  end
 
   // Channel registers driving the macro inputs, reads first
   assign sram_ce_next = rd_valid || write_valid_next;

@@ -69,21 +69,16 @@ module result_port (
   // push depends on res_ready, a port input of this cycle that comes too late for a gate's
   // enable. Each entry's gate opens on the registered terms of a push to it, and the entry
   // keeps its hold multiplexer for the rest.
-  logic [BUFFER_DEPTH-1:0] entry_clk;
-
   for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
-    clock_gate u_entry_gate (
+    gated_register #(
+      .WIDTH (128)
+    ) u_entry (
       .clk         (clk),
       .enable      (beat_valid && (write_pointer == POINTER_BITS'(entry))),
       .test_enable (test_enable),
-      .gclk        (entry_clk[entry])
+      .d           (push ? beat_data : buffer_data[entry]),
+      .q           (buffer_data[entry])
     );
-
-    always_ff @(posedge entry_clk[entry]) begin
-      if (push) begin
-        buffer_data[entry] <= beat_data;
-      end
-    end
   end
 
   // Output register

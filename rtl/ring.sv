@@ -32,7 +32,6 @@ module ring (
   logic         write_valid_next;
   logic [1:0]   write_bank_next;
   logic [7:0]   write_address_next;
-  logic         write_clk;
 
   logic [3:0]   read_hit;
   logic [3:0]   write_hit;
@@ -68,18 +67,15 @@ module ring (
   end
 
   // The write register loads only on a take, so its clock is gated by it.
-  clock_gate u_write_gate (
+  gated_register #(
+    .WIDTH (266)
+  ) u_write_register (
     .clk         (clk),
     .enable      (write_take),
     .test_enable (test_enable),
-    .gclk        (write_clk)
+    .d           ({wr_data, wr_slot[1:0], wr_slot[4:2], wr_word}),
+    .q           ({write_data, write_bank, write_address})
   );
-
-  always_ff @(posedge write_clk) begin
-    write_bank <= wr_slot[1:0];
-    write_address <= {wr_slot[4:2], wr_word};
-    write_data <= wr_data;
-  end
 
   // Bank arbitration, reads first
   always_comb begin

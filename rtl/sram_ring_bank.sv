@@ -15,42 +15,39 @@ module sram_ring_bank (
   logic         we_fall;
   logic [7:0]   addr_fall;
   logic [255:0] wdata_fall;
-  logic         address_clk;
-  logic         data_clk;
-
-  // Input register clock gates
-  // access_next and write_next are the values that ce and we take at the next rising edge, so
-  // the gates are open for the falling edge that samples them. Chip enable and write enable
-  // stay on the free clock: gated by their own enables they could never load the 0 that ends
-  // an access.
-  clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (access_next),
-    .test_enable (test_enable),
-    .gclk        (address_clk)
-  );
-
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (write_next),
-    .test_enable (test_enable),
-    .gclk        (data_clk)
-  );
 
   // Falling-edge input registers
   // The macro needs 50 ps of hold, which a launch half a period before its clock edge meets without delay cells.
+  // Chip enable and write enable stay on the free clock: gated by their own enables they could
+  // never load the 0 that ends an access. The address is gated on the access and the write data
+  // on the write, by access_next and write_next, the values that ce and we take at the next
+  // rising edge, so each gate is open for the falling edge that samples them.
   always_ff @(negedge clk) begin
     ce_fall <= ce;
     we_fall <= we;
   end
 
-  always_ff @(negedge address_clk) begin
-    addr_fall <= addr;
-  end
+  gated_register #(
+    .WIDTH   (8),
+    .FALLING (1'b1)
+  ) u_address (
+    .clk         (clk),
+    .enable      (access_next),
+    .test_enable (test_enable),
+    .d           (addr),
+    .q           (addr_fall)
+  );
 
-  always_ff @(negedge data_clk) begin
-    wdata_fall <= wdata;
-  end
+  gated_register #(
+    .WIDTH   (256),
+    .FALLING (1'b1)
+  ) u_write_data (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (test_enable),
+    .d           (wdata),
+    .q           (wdata_fall)
+  );
 
   fakeram7_256x256 u_macro (
     .rd_out  (rdata),

@@ -49,6 +49,44 @@ proc is_repeater { inst } {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+proc is_gate { inst } {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Unit gates are the clock gates instantiated in the top module, one per unit (walker, QK array,
+# softmax, PV array, normalizer). Every other gate is a local gate of one register group, on
+# the free clock.
+proc is_unit_gate { inst } {
+  return [expr { [is_gate $inst] && [regexp {^[^/]+/[^/]+$} [$inst getName]] }]
+}
+
+proc clock_input { inst } {
+  return [$inst findITerm [expr { [is_gate $inst] ? "CLK" : "A" }]]
+}
+
+proc clock_output { inst } {
+  return [$inst findITerm [expr { [is_gate $inst] ? "GCLK" : "Y" }]]
+}
+
+# The first clock gate met going up from a net to the clock port, or ""
+proc gate_above { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [is_gate $inst] } {
+      return $inst
+    }
+    set net [[clock_input $inst] getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  error "cts: no clock port within 64 levels above [$net getName]"
+}
+
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well before the flops
 # around them; they leave the clock net now and join the leaf net of their own input registers.
@@ -69,7 +107,10 @@ set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_AS
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80
 
-# Each macro joins the clock net that reaches most of the flops in its wrapper.
+# Each macro joins the free clock net that reaches most of the flops in its wrapper. The
+# wrapper's address and write-data registers sit behind clock gates, and a macro clocked from
+# there would miss every edge with its gate closed: only flops that no gate drives vote (the
+# chip-enable and write-enable registers).
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set halo [[odb::dbDoubleProperty_find $block flow_halo] getValue]
 foreach inst [flow_macro_insts] {
@@ -80,7 +121,7 @@ foreach inst [flow_macro_insts] {
       continue
     }
     set net [[$flop findITerm CLK] getNet]
-    if { $net ne "NULL" } {
+    if { $net ne "NULL" && [gate_above $net] eq "" } {
       dict incr votes [$net getName]
     }
   }
@@ -111,6 +152,36 @@ foreach inst [flow_macro_insts] {
   [$inst findITerm clk] connect $output
   puts "cts: [$inst getName] clk on its own buffer beside [$leaf_driver getName]"
 }
+
+# Builder's delay chains
+# The builder delays a tree whose latency is short of the others' by a chain of buffers ahead
+# of its root (26 of them ahead of the free tree, with the local gates on the gates' tree).
+# The trunk and the balance below take that over: a root whose only load is one repeater
+# gives its place to that repeater, until every root drives more than one cell.
+set clock_net [[$block findBTerm clk] getNet]
+set collapsed 0
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if { ![is_repeater $inst] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+    if { [llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]] } {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    [lindex $loads 0] connect $clock_net
+    incr collapsed
+    set changed 1
+    break
+  }
+}
+puts "cts: $collapsed buffers of delay chains ahead of the roots removed"
 
 # Trunk
 # The tree's roots sit at the centre of the logic. The trunk runs from the pin east along
@@ -285,7 +356,7 @@ proc split_items { items parts } {
 proc build_levels { net items from_x from_y } {
   if { [llength $items] <= $::leaves_per_spine } {
     foreach item $items {
-      [[lindex $item 0] findITerm A] connect $net
+      [clock_input [lindex $item 0]] connect $net
     }
     return
   }
@@ -308,14 +379,14 @@ proc build_levels { net items from_x from_y } {
   }
 }
 
-# Trees that feed clock gates
+# Trees that feed unit gates
 proc has_gate { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
     }
     set inst [$iterm getInst]
-    if { [string match ICG* [[$inst getMaster] getName]] } {
+    if { [is_unit_gate $inst] } {
       return 1
     }
     if { [is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL" && [has_gate [[$inst findITerm Y] getNet]] } {
@@ -332,6 +403,7 @@ proc has_gate { net } {
 # tap and take its output directly, and each gate drives one wire to its tree's root buffer,
 # which moves to the centre of its leaf buffers. That wire is the gate's whole load, so the
 # gate is the kit's strongest (ICGx8DC, SLVT). The top tree's levels go.
+
 proc reaches_sink { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -366,6 +438,81 @@ proc remove_tree { inst } {
   return $count
 }
 
+# Local gates
+# A local gate drives at most 32 registers (the RTL gates wide registers in slices), so it
+# takes the place of one leaf buffer of the free tree: it leaves the builder's tree of gates,
+# drives its registers directly from the centre of them, and joins the free tree's leaf
+# buffers when that tree's levels are rebuilt below. Its registers then see as many cells
+# below the tap as the free registers do.
+set leaf_cluster 30
+set local_gate_limit 40
+
+# Buffers and register clock pins below a net
+proc gate_tree { net } {
+  upvar 1 buffers buffers
+  upvar 1 sinks sinks
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_flop $inst] } {
+      lappend sinks $iterm
+    } elseif { [is_repeater $inst] } {
+      lappend buffers $inst
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        gate_tree $output
+      }
+    } elseif { [string match clkload* [$inst getName]] } {
+      # The builder's dummy loads go with its levels.
+      lappend buffers $inst
+    } else {
+      error "cts: [$inst getName] ([[$inst getMaster] getName]) below a local clock gate"
+    }
+  }
+}
+
+set local_gates {}
+set small_gate_master [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_SL]
+set large_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+foreach gate [$block getInsts] {
+  if { ![is_gate $gate] || [is_unit_gate $gate] } {
+    continue
+  }
+  [$gate findITerm CLK] disconnect
+  set gated [[$gate findITerm GCLK] getNet]
+  set buffers {}
+  set sinks {}
+  gate_tree $gated
+  if { [llength $sinks] == 0 || [llength $sinks] > $local_gate_limit } {
+    error "cts: local clock gate [$gate getName] drives [llength $sinks] registers"
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [expr { [is_repeater $inst] ? [[$inst findITerm Y] getNet] : "NULL" }]
+    odb::dbInst_destroy $inst
+    if { $output ne "NULL" } {
+      foreach iterm [$output getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach iterm $sinks {
+    $iterm connect $gated
+  }
+  set xs [lmap iterm $sinks { lindex [inst_center [$iterm getInst]] 0 }]
+  set ys [lmap iterm $sinks { lindex [inst_center [$iterm getInst]] 1 }]
+  $gate setLocation [ord::microns_to_dbu [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]] \
+    [ord::microns_to_dbu [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+  $gate swapMaster [expr { [llength $sinks] > $leaf_cluster / 2 ? $large_gate_master : $small_gate_master }]
+  lappend local_gates [list $gate {*}[inst_center $gate]]
+}
+puts "cts: [llength $local_gates] local clock gates moved to the centres of their registers"
+
 set gate_root ""
 foreach inst $roots {
   if { [has_gate [[$inst findITerm Y] getNet]] } {
@@ -381,7 +528,7 @@ $gate_root setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set gate_row 0
 foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
+  if { ![is_unit_gate $inst] } {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -422,6 +569,16 @@ foreach iterm [$gate_net getITerms] {
 }
 puts "cts: $removed cells of the top tree removed"
 
+set free_root_nets {}
+foreach inst $roots {
+  if { ![has_gate [[$inst findITerm Y] getNet]] } {
+    lappend free_root_nets [[$inst findITerm Y] getNet]
+  }
+}
+if { [llength $free_root_nets] != 1 } {
+  error "cts: [llength $free_root_nets] roots on the tap without unit gates, one expected"
+}
+
 set spine_count 0
 set tree_roots {}
 foreach net [$block getNets] {
@@ -429,19 +586,28 @@ foreach net [$block getNets] {
     lappend tree_roots $net
   }
 }
+foreach net $free_root_nets {
+  if { [lsearch -exact $tree_roots $net] < 0 } {
+    lappend tree_roots $net
+  }
+}
 foreach net $tree_roots {
-  # The top tree, which feeds the clock gates, keeps its levels.
-  if { [has_gate $net] } {
+  # The top tree, which feeds the clock gates, keeps its levels; a root that drives registers
+  # itself has none.
+  if { [has_gate $net] || [drives_sink $net] } {
     continue
   }
   set leaves {}
   set levels {}
   collect_levels $net
+  if { [lsearch -exact $free_root_nets $net] >= 0 } {
+    lappend leaves {*}$local_gates
+  }
   if { [llength $leaves] <= $leaves_per_spine } {
     continue
   }
   foreach item $leaves {
-    [[lindex $item 0] findITerm A] disconnect
+    [clock_input [lindex $item 0]] disconnect
   }
   foreach inst $levels {
     set output [[$inst findITerm Y] getNet]
@@ -453,6 +619,12 @@ foreach net $tree_roots {
   set before $spine_count
   build_levels $net $leaves {*}[inst_center [[net_driver $net] getInst]]
   puts "cts: [$net getName]: [llength $leaves] leaf buffers, [llength $levels] level buffers replaced by [expr { $spine_count - $before }]"
+}
+
+foreach item $local_gates {
+  if { [[[lindex $item 0] findITerm CLK] getNet] eq "NULL" } {
+    error "cts: local clock gate [[lindex $item 0] getName] joined no net of the free tree"
+  }
 }
 
 # Root and spine nets keep the default rule. With the trunk's double width on M4 to M7 they
@@ -515,7 +687,7 @@ proc tree_sinks { net } {
       lappend sinks $iterm
     } elseif { [regexp {^(BUF|ICG)} [$master getName]] } {
       # The tree builder's dummy loads drive nothing.
-      set output [[$inst findITerm [expr { [string match ICG* [$master getName]] ? "GCLK" : "Y" }]] getNet]
+      set output [[clock_output $inst] getNet]
       if { $output ne "NULL" } {
         lappend sinks {*}[tree_sinks $output]
       }
@@ -534,10 +706,11 @@ proc mean_latency { sinks } {
   return [expr { $sum / [llength $sinks] }]
 }
 
-# Tree inputs: the clock gates, and each root on the tap whose tree has no clock gate
+# Tree inputs: the unit gates, and each root on the tap whose tree has no unit gate; the local
+# gates are leaves of the free tree
 set tree_inputs {}
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { [is_unit_gate $inst] } {
     lappend tree_inputs [$inst findITerm CLK]
   }
 }
@@ -913,5 +1086,28 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# No macro clock pin may sit behind a clock gate: a closed gate would stop its reads.
+foreach inst [flow_macro_insts] {
+  set gate [gate_above [[$inst findITerm clk] getNet]]
+  if { $gate ne "" } {
+    error "cts: the clock of [$inst getName] passes the clock gate [$gate getName]"
+  }
+}
+puts "cts: [llength [flow_macro_insts]] macro clock pins on the free clock"
+
+# No clock gate may sit behind another: each gate is the one gate of its group.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if { ![is_gate $inst] } {
+    continue
+  }
+  set gate [gate_above [[$inst findITerm CLK] getNet]]
+  if { $gate ne "" } {
+    error "cts: the clock gate [$inst getName] is in series with [$gate getName]"
+  }
+  incr gate_count
+}
+puts "cts: $gate_count clock gates, each on the free clock"
 
 flow_save

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Load-enable duty of the workload run: scripts/enable_duty/run.sh [SOURCE_ROOT] [BUILD_DIR] [OUTPUT] [LABEL]
+# Load-enable duty of the workload run: scripts/enable_duty/run.sh [SOURCE_ROOT] [BUILD_DIR] [OUTPUT] [LABEL] [BINDS]
+# BINDS: the bind file, binds.sv (register groups of release 1.0) by default, gate_binds.sv for every clock gate
 set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
@@ -8,13 +9,14 @@ root="$(cd "${1:-$repo}" && pwd)"
 out="${2:-$repo/build/enable_duty}"
 result="${3:-$out/enable_duty.txt}"
 label="${4:-$(git -C "$root" rev-parse --short HEAD 2>/dev/null || echo "an unversioned tree")}"
+binds_file="$(cd "$(dirname "${5:-$here/binds.sv}")" && pwd)/$(basename "${5:-$here/binds.sv}")"
 mkdir -p "$out"
 out="$(cd "$out" && pwd)"
 mkdir -p "$(dirname "$result")"
 result="$(cd "$(dirname "$result")" && pwd)/$(basename "$result")"
 cd "$root"
 
-for file in design.json tests/unit/infra/ICGx1_ASAP7_75t_L.sv "$here/probe.sv" "$here/binds.sv"; do
+for file in design.json tests/unit/infra/ICGx1_ASAP7_75t_L.sv "$here/probe.sv" "$binds_file"; do
   [ -f "$file" ] || { echo "FAIL: missing $file"; exit 1; }
 done
 
@@ -36,7 +38,7 @@ verilator --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno
   --prefix Vbench --top-module "$bench_top" -o bench --x-initial unique --x-assign unique \
   --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl \
   "${rtl_files[@]}" "${bench_files[@]}" tb/models/*.sv tests/unit/infra/ICGx1_ASAP7_75t_L.sv \
-  "$here/probe.sv" "$here/binds.sv" > "$out/build.log" 2>&1 || {
+  "$here/probe.sv" "$binds_file" > "$out/build.log" 2>&1 || {
   tail -n 20 "$out/build.log"
   echo "FAIL: verilator, see $out/build.log"
   exit 1
@@ -63,7 +65,7 @@ if [ "$(grep -v -e '^\s*$' -e '^- ' -e '^DUTY ' "$log" | tail -n 1)" != "BENCH P
 fi
 
 # Every bound probe must report, each with a nonzero cycle count
-mapfile -t binds < <(grep -oE '^bind [A-Za-z_0-9]+' "$here/binds.sv" | awk '{print $2}')
+mapfile -t binds < <(grep -oE '^bind [A-Za-z_0-9]+' "$binds_file" | awk '{print $2}')
 duty="$out/duty.unsorted"
 grep '^DUTY ' "$log" > "$duty" || { echo "FAIL: no DUTY lines in $log"; exit 1; }
 if awk 'NF != 6 || $5 == 0 { bad = 1 } END { exit !bad }' "$duty"; then
@@ -74,7 +76,7 @@ for module in "${binds[@]}"; do
   count="$(grep -c "^module $module\b" "${rtl_files[@]}" | awk -F: '{ s += $2 } END { print s }')"
   [ "$count" = 1 ] || { echo "FAIL: bind target $module found $count times in the RTL"; exit 1; }
 done
-expected="$(grep -oE '\.NAMES\("[^"]*"\)' "$here/binds.sv" | wc -l)"
+expected="$(grep -oE '\.NAMES\("[^"]*"\)' "$binds_file" | wc -l)"
 probes="$(awk '{print $2}' "$duty" | sort -u | wc -l)"
 if [ "$probes" -lt "$expected" ]; then
   echo "FAIL: $probes probe instances reported, at least $expected binds written"

@@ -213,6 +213,7 @@ module control_tb;
   fill_unit u_fill_unit (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (1'b0),
     .port_hold       (port_hold),
     .rq_valid        (rq_valid),
     .rq_ready        (rq_ready),
@@ -250,6 +251,7 @@ module control_tb;
   ring u_k_ring (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .rd_valid      (k_rd_valid),
     .rd_slot       (k_rd_slot),
     .rd_word       (k_rd_word),
@@ -268,6 +270,7 @@ module control_tb;
   ring u_v_ring (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .rd_valid      (v_rd_valid),
     .rd_slot       (v_rd_slot),
     .rd_word       (v_rd_word),
@@ -286,6 +289,7 @@ module control_tb;
   query_buffer u_query_buffer (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .rd_valid      (q_rd_valid),
     .rd_addr       (q_rd_addr),
     .rd_data_valid (q_data_valid),

@@ -82,6 +82,7 @@ module fill_tb;
   fill_unit u_fill_unit (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (1'b0),
     .port_hold       (port_hold),
     .rq_valid        (rq_valid),
     .rq_ready        (rq_ready),
@@ -119,6 +120,7 @@ module fill_tb;
   ring u_k_ring (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .rd_valid      (k_rd_valid),
     .rd_slot       (k_rd_slot),
     .rd_word       (k_rd_word),
@@ -137,6 +139,7 @@ module fill_tb;
   ring u_v_ring (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .rd_valid      (1'b0),
     .rd_slot       (5'd0),
     .rd_word       (5'd0),
@@ -155,6 +158,7 @@ module fill_tb;
   query_buffer u_query_buffer (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .rd_valid      (q_rd_valid),
     .rd_addr       (q_rd_addr),
     .rd_data_valid (q_data_valid),

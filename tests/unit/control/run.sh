@@ -23,7 +23,9 @@ sources=("$root/rtl/seguidilla_pkg.sv")
 for module in walker walker_stepper walker_offset_class walker_slot_allocator walker_scan_pointer sequencer fill_unit ring query_buffer; do
   sources+=("$root/rtl/$module.sv")
 done
-sources+=("${macros[@]}" "$here/control_tb.sv")
+# Gated registers with the behavioural model of the kit's clock gate cell
+gates=("$root/rtl/gated_register.sv" "$root/rtl/clock_gate.sv" "$root/tests/unit/infra/ICGx1_ASAP7_75t_L.sv")
+sources+=("${gates[@]}" "${macros[@]}" "$here/control_tb.sv")
 
 build_bench() {
   local width=$1
@@ -54,7 +56,7 @@ run() {
   fi
 }
 
-fill_sources=("$root/rtl/fill_unit.sv" "$root/rtl/ring.sv" "$root/rtl/query_buffer.sv" "${macros[@]}" "$here/fill_tb.sv")
+fill_sources=("$root/rtl/fill_unit.sv" "$root/rtl/ring.sv" "$root/rtl/query_buffer.sv" "${gates[@]}" "${macros[@]}" "$here/fill_tb.sv")
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $macro_define --top-module fill_tb \
     --Mdir "$build/obj_fill" -o fill_tb "${fill_sources[@]}" > "$build/build_fill.log" 2>&1; then
   echo "FAIL build of fill_tb (log $build/build_fill.log)"

@@ -11,7 +11,7 @@ status=0
 infra_sources=(rtl/reset_sync.sv rtl/sync_bit.sv rtl/apb_regs.sv rtl/core_cdc.sv)
 wrappers_sources=(tb/tb_probe_pkg.sv tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv
                   tb/models/fakeram_256x128.sv rtl/sram_ring_bank.sv rtl/sram_query.sv
-                  rtl/sram_output.sv rtl/clock_gate.sv)
+                  rtl/sram_output.sv rtl/gated_register.sv rtl/clock_gate.sv)
 
 sources_of() {
   if [ "$1" = "infra" ]; then
@@ -105,9 +105,9 @@ mutants=(
   "wrappers@rtl/sram_output.sv@.wd_in   (wdata_fall)@.wd_in   (~wdata_fall)@query_output_round_trip@"
   "wrappers@rtl/clock_gate.sv@.SE   (test_enable)@.SE   (1'b0)@clock_gate@"
   "wrappers@rtl/clock_gate.sv@.ENA  (enable)@.ENA  (1'b1)@clock_gate@"
-  "wrappers@rtl/sram_ring_bank.sv@(negedge clk) begin\n    ce_fall <= ce;@(negedge address_clk) begin\n    ce_fall <= ce;@enables_fall_ring@"
-  "wrappers@rtl/sram_query.sv@(negedge clk) begin\n    ce_fall <= ce;@(negedge data_clk) begin\n    ce_fall <= ce;@enables_fall_query@"
-  "wrappers@rtl/sram_output.sv@(negedge clk) begin\n    ce_fall <= ce;@(negedge address_clk) begin\n    ce_fall <= ce;@enables_fall_output@"
+  "wrappers@rtl/sram_ring_bank.sv@(negedge clk) begin\n    ce_fall <= ce;\n    we_fall <= we;\n  end\n\n  gated_register #(\n    .WIDTH   (8),\n    .FALLING (1'b1)\n  ) u_address (\n    .clk         (clk),\n    .enable      (access_next),\n    .test_enable (test_enable),\n    .d           (addr),\n    .q           (addr_fall)\n  );@(negedge clk) begin\n  end\n\n  gated_register #(\n    .WIDTH   (10),\n    .FALLING (1'b1)\n  ) u_address (\n    .clk         (clk),\n    .enable      (access_next),\n    .test_enable (test_enable),\n    .d           ({ce, we, addr}),\n    .q           ({ce_fall, we_fall, addr_fall})\n  );@enables_fall_ring@"
+  "wrappers@rtl/sram_query.sv@(negedge clk) begin\n    ce_fall <= ce;\n    we_fall <= we;\n  end\n\n  gated_register #(\n    .WIDTH   (6),\n    .FALLING (1'b1)\n  ) u_address (\n    .clk         (clk),\n    .enable      (access_next),\n    .test_enable (test_enable),\n    .d           (addr),\n    .q           (addr_fall)\n  );\n\n  gated_register #(\n    .WIDTH   (256),\n    .FALLING (1'b1)\n  ) u_write_data (\n    .clk         (clk),\n    .enable      (write_next),\n    .test_enable (test_enable),\n    .d           (wdata),\n    .q           (wdata_fall)\n  );@(negedge clk) begin\n  end\n\n  gated_register #(\n    .WIDTH   (8),\n    .FALLING (1'b1)\n  ) u_address (\n    .clk         (clk),\n    .enable      (access_next),\n    .test_enable (test_enable),\n    .d           ({ce, we, addr}),\n    .q           ({ce_fall, we_fall, addr_fall})\n  );\n\n  gated_register #(\n    .WIDTH   (256),\n    .FALLING (1'b1)\n  ) u_write_data (\n    .clk         (clk),\n    .enable      (write_next),\n    .test_enable (test_enable),\n    .d           (wdata),\n    .q           (wdata_fall)\n  );@enables_fall_query@"
+  "wrappers@rtl/sram_output.sv@(negedge clk) begin\n    ce_fall <= ce;\n    we_fall <= we;\n  end\n\n  gated_register #(\n    .WIDTH   (8),\n    .FALLING (1'b1)\n  ) u_address (\n    .clk         (clk),\n    .enable      (access_next),\n    .test_enable (test_enable),\n    .d           (addr),\n    .q           (addr_fall)\n  );@(negedge clk) begin\n  end\n\n  gated_register #(\n    .WIDTH   (10),\n    .FALLING (1'b1)\n  ) u_address (\n    .clk         (clk),\n    .enable      (access_next),\n    .test_enable (test_enable),\n    .d           ({ce, we, addr}),\n    .q           ({ce_fall, we_fall, addr_fall})\n  );@enables_fall_output@"
   "wrappers@rtl/sram_ring_bank.sv@.enable      (write_next)@.enable      (1'b1)@write_data_held@"
   "wrappers@rtl/sram_query.sv@.enable      (access_next)@.enable      (1'b1)@address_held@"
 )

@@ -146,6 +146,7 @@ module pv_chain_tb #(
   out_buffer u_out_buffer (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (1'b0),
     .parity      (parity),
     .pv_rd_valid (o_rd_valid),
     .pv_rd_addr  (o_rd_addr),
@@ -181,6 +182,7 @@ module pv_chain_tb #(
   result_port u_result_port (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (1'b0),
     .port_hold       (port_hold),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),

@@ -35,6 +35,7 @@ module pv_north (
   out_buffer u_out_buffer (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (1'b0),
     .parity      (parity),
     .pv_rd_valid (pv_rd_valid),
     .pv_rd_addr  (pv_rd_addr),
@@ -70,6 +71,7 @@ module pv_north (
   result_port u_result_port (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (1'b0),
     .port_hold       (port_hold),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),

@@ -22,7 +22,8 @@ for unit in pv normalizer; do
 done
 
 chain_sources=(rtl/seguidilla_pkg.sv rtl/pv_dot16.sv rtl/fp32_acc.sv rtl/pv_array.sv rtl/sram_output.sv
-  rtl/out_buffer.sv rtl/bf16_divider.sv rtl/normalizer.sv rtl/result_port.sv rtl/clock_gate.sv)
+  rtl/out_buffer.sv rtl/bf16_divider.sv rtl/normalizer.sv rtl/result_port.sv rtl/gated_register.sv
+  rtl/clock_gate.sv)
 chain_models=(tb/tb_probe_pkg.sv tb/models/fakeram_256x128.sv tests/unit/infra/ICGx1_ASAP7_75t_L.sv)
 
 # Build one bench: name, top module, source tree, output folder, extra options

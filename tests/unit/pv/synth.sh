@@ -32,13 +32,13 @@ printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > "$build/abc.cons
 units=(
   "pv_array@ARRAY_WIDTH=32@rtl/seguidilla_pkg.sv rtl/pv_dot16.sv rtl/fp32_acc.sv rtl/pv_array.sv"
   "pv_array@ARRAY_WIDTH=16@rtl/seguidilla_pkg.sv rtl/pv_dot16.sv rtl/fp32_acc.sv rtl/pv_array.sv"
-  "out_buffer@@rtl/sram_output.sv rtl/out_buffer.sv"
+  "out_buffer@@rtl/gated_register.sv rtl/clock_gate.sv rtl/sram_output.sv rtl/out_buffer.sv"
   "normalizer@@rtl/bf16_divider.sv rtl/normalizer.sv"
-  "result_port@@rtl/result_port.sv"
+  "result_port@@rtl/gated_register.sv rtl/clock_gate.sv rtl/result_port.sv"
   "bf16_divider@@rtl/bf16_divider.sv"
   "fp32_acc@@rtl/fp32_acc.sv"
   "pv_dot16@@rtl/pv_dot16.sv"
-  "pv_north@@rtl/sram_output.sv rtl/out_buffer.sv rtl/bf16_divider.sv rtl/normalizer.sv rtl/result_port.sv tests/unit/pv/pv_north.sv"
+  "pv_north@@rtl/gated_register.sv rtl/clock_gate.sv rtl/sram_output.sv rtl/out_buffer.sv rtl/bf16_divider.sv rtl/normalizer.sv rtl/result_port.sv tests/unit/pv/pv_north.sv"
 )
 
 # Optional arguments select units by name (for example pv_array32 normalizer)
@@ -65,6 +65,7 @@ for entry in "${units[@]}"; do
 
   cat > "$out/synth.ys" <<EOF
 read_liberty -lib $ram_lib
+read_liberty -lib $seq_lib
 read_slang $slang_options ${files[*]}
 hierarchy -top $top
 synth -top $top -flatten -noabc -extra-map $adder_map

@@ -1,6 +1,9 @@
 // Unit-test stand-in for the query-buffer wrapper
 module sram_query (
   input  logic         clk,
+  input  logic         test_enable,
+  input  logic         access_next,
+  input  logic         write_next,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,

@@ -2,6 +2,9 @@
 // macro access at the rising edge, read data held while the macro is idle
 module sram_ring_bank (
   input  logic         clk,
+  input  logic         test_enable,
+  input  logic         access_next,
+  input  logic         write_next,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
