@@ -1342,6 +1342,21 @@ which reads about 50 ps more insertion than extraction after routing. On the
 placement of run ``release_1`` this tree read 370 ps of insertion and 54 ps
 of skew at SS on that estimate (``runs/records/release_1.rst``).
 
+Write-data branch budget (release 1.1). On release 1.0 the latest sinks at
+SS were the rings' falling-edge write-data registers
+(``u_k_ring/u_bank0/wdata_fall[25]``, 344.4 ps extracted, 333.2 ps on the
+global routes of run ``release_9``). Behind a local gate these registers see
+the gate in the place of their leaf buffer, about 38 ps at SS where a leaf
+buffer takes about 20. The branch is budgeted at no more than release 1.0's
+latest sink at each stage: 333 ps on the global routes and 345 ps extracted,
+so that the 350 ps limit keeps its margin. If the branch cannot be held to
+that, the write-data registers stay ungated in release 1.1. Run
+``gated_trial_1`` (commit 400ccf6, ``runs/records/gated_trial_1.rst``) does
+not meet it: on its global routes the latest sink of all is 382.6 ps (an
+ungated write-enable register whose leaf the clock-tree stage's trim
+delayed), the write-data slices read up to 371.7 ps, and the whole tree
+sits about 30 ps later than release 1.0's. That is open.
+
 
 .. _power:
 

@@ -22,3 +22,4 @@ release_6,2026-12-21 04:03,9c69a1a to global route; 3533e06 from the clock tree;
 release_7,2026-12-21 09:44,732349b to the ECO stages; ef0f4f8 from route_check,16,sign-off (make signoff),+58.0 (sign-off SS),0,+2.5 (sign-off FF),0,"0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2",74422,10929,"trunk rule spacing 0.072 um; route_check stage; insertion 344.4 ps and skew 59.1 ps at SS extracted; sign-off FAIL only on obsolete pending rows (routing, record) and on the committed views of release_6 (rebuilt); power and ir stopped (tool rows); IR stand-in 2.85% VDD, 2.51% VSS"
 release_8,2026-12-21 15:40,bb0d005,16,sign-off (make signoff),+58.0 (sign-off SS),0,+2.5 (sign-off FF),0,0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2,74422,10929,"a clean clone of bb0d005 in one uninterrupted make signoff from an empty build; every stage report and the final database byte-identical to release_7; sign-off OPEN: 27 passed, power and ir stopped (tool rows); IR stand-in 2.85% VDD, 2.51% VSS"
 release_9,2026-12-21 21:50,0d0a626,16,sign-off (make signoff; signoff --release),+58.0 (sign-off SS),0,+2.5 (sign-off FF),0,"0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2",74422,10929,"release 1.0: a clean clone of 0d0a626 in one uninterrupted make signoff from an empty build; SIGNOFF PASS, 29 passed; --release PASS; power 78.37 mW (macros 31.77 mW at their Liberty power); IR 2.87% VDD, 2.54% VSS (sign-off); stage reports and final database byte-identical to release_8"
+gated_trial_1,2026-12-22 12:01,400ccf6,16,global route,+36.5 (global route SS),0,+9.9 (global route FF),0,,,,"151 local clock gates: latest sink 382.6 ps at SS on the global routes against 333.2 ps for release 1.0 at the same stage (over the 350 ps limit once extracted); power estimate at the clock-tree stage 34.14 mW of standard cells against 44.28 mW for release 1.0 by the same estimate; stopped before detailed route"

@@ -1,8 +1,15 @@
 # Power estimate of a database before sign-off, at TT, from the workload's gate duties
 #
-# Each clock gate's output gets the open duty that scripts/enable_duty/run.sh measured for its
-# clock_gate instance in the workload run (gate_binds.sv); every other net keeps the default
-# activity. Estimates of the same kind on two databases compare their clock and register
+# OpenSTA gives every pin of a propagated clock network the clock's activity, whatever
+# set_power_activity says of a clock gate's output (seen on this flow's clock-tree database: a
+# gate's GCLK set to 0.02 left the gate's and its buffer's power as they were). The estimate
+# therefore reads each instance's power at full clock activity and scales the cells behind each
+# clock gate: the buffers and registers that a gate drives, down to the registers, switch in the
+# cycles that the gate is open, so their internal and switching power is taken at the gate's
+# duty as scripts/enable_duty/run.sh measured it for its clock_gate instance in the workload
+# run (gate_binds.sv); their leakage stays. The gate's own switching power (its output net) is
+# scaled too; its internal power, which its free clock input draws, is not. Data nets keep one
+# mean activity. Estimates of the same kind on two databases compare their clock and register
 # power; they are not sign-off's figures.
 source $::env(FLOW_TCL)/common.tcl
 flow_read_libraries {TT}
@@ -39,25 +46,129 @@ set_power_activity -global -activity $data_activity -duty 0.5
 
 set block [ord::get_db_block]
 set gates 0
+set gate_duty [dict create]
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   set name [$inst getName]
-  if { ![dict exists $duties $name] } {
+  # The database joins generate blocks with a dot and escapes brackets.
+  set key [string map {\\ {} . /} $name]
+  if { ![dict exists $duties $key] } {
     error "power estimate: no measured duty for the clock gate $name"
   }
-  set duty [dict get $duties $name]
-  # A gated clock makes two transitions in each open cycle.
-  set_power_activity -pins [get_pins $name/GCLK] -activity [expr { 2.0 * $duty }] -duty [expr { $duty / 2.0 }]
+  set duty [dict get $duties $key]
+  dict set gate_duty $name $duty
   incr gates
 }
 if { $gates != [dict size $duties] } {
   error "power estimate: [dict size $duties] gates measured, $gates in the database"
 }
 
+
+# Cells behind a gate: from its GCLK through buffers and inverters to the registers; another
+# gate on the way is a gate of its own and is not counted twice.
+proc gated_cells { gate } {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match ICG* $master] } {
+        continue
+      }
+      lappend found [$inst getName]
+      if { [regexp {^(BUF|INV|HB)} $master] } {
+        set out [$inst findITerm Y]
+        if { $out ne "NULL" && [$out getNet] ne "NULL" } {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Instance power lines of report_power -instances: internal switching leakage total name
+proc instance_powers { names } {
+  set powers [dict create]
+  if { [llength $names] == 0 } {
+    return $powers
+  }
+  # One name at a time: a list of names escapes their brackets once more.
+  set cells {}
+  foreach name $names {
+    lappend cells {*}[get_cells $name]
+  }
+  sta::redirect_string_begin
+  report_power -instances $cells -digits 9
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if { [llength $line] == 5 && [string is double -strict [lindex $line 0]] } {
+      dict set powers [string map {\\ {}} [lindex $line 4]] [lrange $line 0 2]
+    }
+  }
+  if { [dict size $powers] != [llength [lsort -unique $names]] } {
+    error "power estimate: [llength $names] instances asked, [dict size $powers] read: [string range $text 0 600]"
+  }
+  return $powers
+}
+
+set saving 0.0
+set gated_registers 0
+set gated_buffers 0
+dict for {name duty} $gate_duty {
+  set gate [$block findInst $name]
+  set cells [gated_cells $gate]
+  set powers [instance_powers [concat $cells [list $name]]]
+  set dynamic 0.0
+  dict for {cell values} $powers {
+    lassign $values internal switching leakage
+    if { $cell eq [string map {\\ {}} $name] } {
+      set dynamic [expr { $dynamic + $switching }]
+    } else {
+      set dynamic [expr { $dynamic + $internal + $switching }]
+    }
+  }
+  set saving [expr { $saving + (1.0 - $duty) * $dynamic }]
+  foreach cell $cells {
+    if { [regexp {^(BUF|INV|HB)} [[[$block findInst $cell] getMaster] getName]] } {
+      incr gated_buffers
+    } else {
+      incr gated_registers
+    }
+  }
+}
+
+sta::redirect_string_begin
+report_power -digits 6
+set full [sta::redirect_string_end]
+set total ""
+foreach line [split $full "\n"] {
+  if { [lindex $line 0] eq "Total" && [llength $line] >= 5 } {
+    set total [lindex $line 4]
+  }
+}
+if { ![string is double -strict $total] } {
+  error "power estimate: no total in report_power"
+}
+
 set out $::env(REPORT_OUT)
-sta::redirect_file_begin $out
-puts "database [file tail $::env(FLOW_IN)], parasitics $parasitics, TT, data activity $data_activity per cycle, $gates clock gates at their duties from [file tail $duty_file]"
-report_power
-sta::redirect_file_end
+set stream [open $out w]
+puts $stream "database [file tail $::env(FLOW_IN)], parasitics $parasitics, TT, data activity $data_activity per cycle"
+puts $stream "$gates clock gates at their duties from [file tail $duty_file]; behind them $gated_registers registers and $gated_buffers clock buffers"
+puts $stream ""
+puts $stream "all clocks free (OpenSTA's figures):"
+puts $stream $full
+puts $stream [format "gated cells' dynamic power saved at the measured duties: %.3f mW" [expr { $saving * 1e3 }]]
+puts $stream [format "estimate with the gates: %.3f mW in total" [expr { ($total - $saving) * 1e3 }]]
+close $stream

@@ -17,11 +17,12 @@ and top-level logic (`scripts/layout_picture.tcl`, run `release_9`).
 
 ## Status
 
-**Signed off: release 1.0 is commit 0d0a626 (tag `v1.0`), built and signed
-off by run `release_9`.** The run is a clean clone of 0d0a626 in a fresh
-folder with an empty build folder, and one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` (4 hours 9 minutes;
-`runs/records/release_9.rst`, `runs/signoff/release_9.txt`). Its verdict:
+**Signed off: release 1.0 is commit 0d0a626, built and signed off by run
+`release_9`.** Releases are named by commit; the repository holds no tag.
+The run is a clean clone of 0d0a626 in a fresh folder with an empty build
+folder, and one uninterrupted `make signoff SIGNOFF_FLAGS=--record` (4 hours
+9 minutes; `runs/records/release_9.rst`, `runs/signoff/release_9.txt`). Its
+verdict:
 
     SIGNOFF PASS seguidilla_attn: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
@@ -31,11 +32,40 @@ folder with an empty build folder, and one uninterrupted
     SIGNOFF PASS seguidilla_attn: 30 passed; not applicable: frozen, antenna, levels, faults
 
 DRC on seeds 1 and 2 passed as well, and the project's checks after the
-command passed. There is no `signoff/pending`: nothing is open. The
-commits after 0d0a626 add the run's records, the report, the documents, the
-grid-planning tools and a grid trial; none changes the RTL, the constraints
-or a flow stage, so `make signoff` on the head runs the same stages on the
-same inputs.
+command passed. Every figure in this section and in the table below is from
+run `release_9` on commit 0d0a626.
+
+Releases:
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | 0d0a626 | `release_9` | first signed-off release |
+| 1.1 | not yet | none | standard-cell power recovery by clock gates on held registers (in progress, below) |
+
+**In progress, not signed off: release 1.1 (power recovery).** The head of
+main is not release 1.0: from commit c66072e on, the RTL gates the clocks
+of held register groups outside the five gated units (151 local gates in
+front of 4,480 registers, `rtl/gated_register.sv`), and the clock-tree stage
+is rewritten for them. The configuration adds the goal of at most 40.0 mW of
+standard-cell power (`power_mw - macro_power_mw`, 46.60 mW on release 1.0).
+The head builds with `make signoff`, but no full build of it has been run,
+its views in `views/` are still release 1.0's (so sign-off's `rebuilt` check
+is expected to fail on it until they are rebuilt and committed), and it is
+not signed off. What the head's one trial run showed
+(`runs/records/gated_trial_1.rst`, run `gated_trial_1` on commit 400ccf6,
+through global route only):
+
+- open: clock insertion. The latest sink at SS reads 382.6 ps on the global
+  routes, against 333.2 ps for release 1.0 at the same stage; with release
+  1.0's extraction step of 11 ps that is about 394 ps against the limit of
+  350 ps. The latest sinks are ungated SRAM enable registers on leaves that
+  the clock-tree stage's leaf trim delayed to meet the gated registers, and
+  the whole tree sits about 30 ps later than release 1.0's.
+- power, by the project's estimate before routing (`make power-estimate`,
+  not sign-off's figure): 34.14 mW of standard cells against 44.28 mW for
+  release 1.0 by the same estimate, a saving of 10.1 mW.
+- global route without overflow, setup +36.5 ps at SS and hold +9.9 ps at
+  FF after repair; 478 hold buffers at global route against 89.
 
 Sign-off judges power and IR drop at the macros' Liberty power (3.16 to
 3.20 mW each, 31.77 mW for the ten), above the specification's 18.2 mW, so
@@ -81,7 +111,7 @@ paths, the scan chains, power and static IR drop (sign-off `power` and
 `ir`), DRC on the default windows and on seeds 1 and 2, and the hand-off
 views (`views/`, equal to the ones built from this database, sign-off
 `rebuilt`; `make views-check` passes). `doc/report.rst` is generated from
-this run. Nothing is open.
+this run. Nothing is open on release 1.0; release 1.1 is open (above).
 
 Margins that are small, all met:
 
