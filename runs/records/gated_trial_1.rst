@@ -108,3 +108,21 @@ set to (``scripts/power_estimate.tcl``). Full outputs:
 The estimate is not sign-off's figure: release 1.0 read 46.60 mW of cell
 power at sign-off against 44.28 mW here. The difference between the two
 estimates, 10.1 mW, is the saving that the trial expects before routing.
+
+Trial without the leaf trim
+---------------------------
+
+The same placed database (``3_2_placed.odb`` of this run) through the
+clock-tree and global-route stages once more, with the clock-tree stage's
+leaf trim switched off (its rounds set to none in a copy of the stage
+scripts outside the repository; not a flow change), ``-threads 6``:
+
+* global route, sinks at SS before the leaf balance: 284.1 to 376.4 ps
+  (skew 92.3); after: 310.3 to 376.4 ps (skew 66.1, over the balance's
+  window of 60 ps) with 254 delay buffers on 169 leaves.
+* after repair: setup +34.6 ps at SS, hold +9.4 ps at FF; hold buffers 2,804
+  and 139 at the clock-tree stage, 167 at global route.
+
+The trim accounts for 6.2 ps of the latest sink (382.6 to 376.4 ps) and
+keeps the skew within the window; the rest of the 49 ps over release 1.0
+lies in the tree above the leaves. The trim stays in the flow.
