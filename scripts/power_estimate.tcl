@@ -45,24 +45,26 @@ set data_activity 0.094
 set_power_activity -global -activity $data_activity -duty 0.5
 
 set block [ord::get_db_block]
-set gates 0
 set gate_duty [dict create]
+set measured_gates [dict create]
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   set name [$inst getName]
-  # The database joins generate blocks with a dot and escapes brackets.
-  set key [string map {\\ {} . /} $name]
+  # The database joins generate blocks with a dot and escapes brackets; the clock-tree stage's
+  # copies of a gate (name_copy_N) take the gate's duty.
+  set key [regsub {_copy_[0-9]+$} [string map {\\ {} . /} $name] {}]
   if { ![dict exists $duties $key] } {
     error "power estimate: no measured duty for the clock gate $name"
   }
   set duty [dict get $duties $key]
   dict set gate_duty $name $duty
-  incr gates
+  dict set measured_gates $key 1
 }
-if { $gates != [dict size $duties] } {
-  error "power estimate: [dict size $duties] gates measured, $gates in the database"
+set gates [dict size $gate_duty]
+if { [dict size $measured_gates] != [dict size $duties] } {
+  error "power estimate: [dict size $duties] gates measured, [dict size $measured_gates] of them in the database"
 }
 
 

@@ -224,11 +224,14 @@ set trunk_length [expr { $east_length + $north_length + abs($tap_x - $leg_x) }]
 
 # Repeaters
 # BUFx24 at SS has about 25 ps of its own delay; with the M5 estimate (19 ohm and 0.17 fF a
-# um) a stage costs least per um at about 100 um. The first repeater sits at the pin; the
-# last stage's wire ends at the roots.
+# um) a stage costs least per um at about 100 um. The stage count is the one nearest to that
+# spacing: rounded up, a trunk of 220 um took three repeaters where 211 um took two, and on
+# the global routes of run gated_trial_1 the roots were clocked 22 ps later than release
+# 1.0's (100.5 against 78.4 ps at SS). The first repeater sits at the pin; the last stage's
+# wire ends at the roots.
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set repeater_spacing 110.0
-set stages [expr { int(ceil($trunk_length / $repeater_spacing)) }]
+set stages [expr { max(1, int(round($trunk_length / $repeater_spacing))) }]
 set step [expr { $trunk_length / $stages }]
 foreach inst $roots {
   [$inst findITerm A] disconnect
@@ -473,13 +476,52 @@ proc gate_tree { net } {
   }
 }
 
-set local_gates {}
-set small_gate_master [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_SL]
-set large_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
-foreach gate [$block getInsts] {
-  if { ![is_gate $gate] || [is_unit_gate $gate] } {
-    continue
+# The local gates hang on the free tree's lowest spines beside its leaf buffers. The kit's DC
+# gates load the clock with 5.9 fF, the plain ones with 2.2 fF, as a leaf buffer does (BUFx16f
+# 2.3 fF): with DC gates the lowest spine nets of run gated_trial_1 carried 69 to 107 fF
+# against 45 to 72 fF on release 1.0, and their leaves' inputs came 14 ps later on average at
+# global route. The plain ICGx5 and ICGx4 brought them back 14 ps and left the gated
+# registers' own arrivals as they were.
+#
+# An ICGx5 drives 32 registers within 17 um (about 20 fF) with a clock slew of 50 to 57 ps at
+# SS on the global routes of run gated_trial_2; result port slices spread over 34 to 57 um (32
+# to 34 fF) had 87 to 101 ps, and a slice of the K ring's fill write register spread over 118 um
+# (45 fF) 139 ps. On the placement, 118 of the 151 groups lie within 30 um and 7 spread over
+# more than 80 um. A group spread over more than 30 um gets the ICGx8DC, and one over more than
+# 80 um is cut in two, until no part is. Cut at 30 um, the groups made 104 copies, and at 60 um
+# 39: the free tree then had 264 leaf items, over the 256 that two spine levels take.
+set gate_spread 80.0
+set wide_gate_spread 30.0
+proc items_spread { items } {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+proc spread_parts { items } {
+  if { [items_spread $items] <= $::gate_spread || [llength $items] < 2 } {
+    return [list $items]
   }
+  set parts {}
+  foreach half [split_items $items 2] {
+    lappend parts {*}[spread_parts $half]
+  }
+  return $parts
+}
+
+set local_gates {}
+set gate_copies 0
+set small_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set large_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set wide_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+# The gates are listed first: the block's instance list would take in the copies as they come.
+set netlist_gates {}
+foreach inst [$block getInsts] {
+  if { [is_gate $inst] && ![is_unit_gate $inst] } {
+    lappend netlist_gates $inst
+  }
+}
+foreach gate $netlist_gates {
   [$gate findITerm CLK] disconnect
   set gated [[$gate findITerm GCLK] getNet]
   set buffers {}
@@ -501,17 +543,41 @@ foreach gate [$block getInsts] {
       odb::dbNet_destroy $output
     }
   }
-  foreach iterm $sinks {
-    $iterm connect $gated
+  # Registers spread wider than the gate can drive are shared out among copies of the gate,
+  # with the same enables, each at the centre of its part.
+  set items [lmap iterm $sinks { list $iterm {*}[inst_center [$iterm getInst]] }]
+  set copy 0
+  foreach part [spread_parts $items] {
+    if { $copy == 0 } {
+      set inst $gate
+      set output $gated
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copy]
+      foreach term {ENA SE} {
+        [$inst findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set output [new_clock_net [$gated getName]_copy_$copy]
+      [$inst findITerm GCLK] connect $output
+      $inst setPlacementStatus PLACED
+      incr gate_copies
+    }
+    incr copy
+    foreach item $part {
+      [lindex $item 0] connect $output
+    }
+    set xs [lmap item $part { lindex $item 1 }]
+    set ys [lmap item $part { lindex $item 2 }]
+    $inst setLocation [ord::microns_to_dbu [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]] \
+      [ord::microns_to_dbu [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+    if { [items_spread $part] > $wide_gate_spread } {
+      $inst swapMaster $wide_gate_master
+    } else {
+      $inst swapMaster [expr { [llength $part] > $leaf_cluster / 2 ? $large_gate_master : $small_gate_master }]
+    }
+    lappend local_gates [list $inst {*}[inst_center $inst]]
   }
-  set xs [lmap iterm $sinks { lindex [inst_center [$iterm getInst]] 0 }]
-  set ys [lmap iterm $sinks { lindex [inst_center [$iterm getInst]] 1 }]
-  $gate setLocation [ord::microns_to_dbu [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]] \
-    [ord::microns_to_dbu [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
-  $gate swapMaster [expr { [llength $sinks] > $leaf_cluster / 2 ? $large_gate_master : $small_gate_master }]
-  lappend local_gates [list $gate {*}[inst_center $gate]]
 }
-puts "cts: [llength $local_gates] local clock gates moved to the centres of their registers"
+puts "cts: [llength $local_gates] local clock gates at the centres of their registers, $gate_copies of them copies"
 
 set gate_root ""
 foreach inst $roots {
