@@ -1298,6 +1298,9 @@ Clock tree
 ``clk`` enters at the southwest corner. A trunk of SLVT BUFx24 repeaters
 with a non-default rule runs about 110 um east along the south strip and
 then north to the centre of the logic, where the roots of the tree sit. The
+trunk takes the number of repeaters nearest to one every 110 um (two for
+about 220 um), since a third repeater clocked the roots 22 ps later in run
+``gated_trial_1``. The
 trunk's northward leg moves to the side of the query buffer. The rule gives
 the trunk the second width of each layer's width table (0.12 um on M4 and M5,
 0.16 um on M6 and M7), because the kit allows no other width and its deck
@@ -1329,8 +1332,14 @@ each local gate drives its registers directly from their centre and joins
 the free tree's leaf buffers when that tree's levels are rebuilt, so its
 registers see as many cells below the tap as the free registers beside them
 (root, two spines, and the gate in the place of the leaf buffer). The gate is
-ICGx8DC in SLVT for more than 15 registers and ICGx4DC below. The stage fails
-if a macro clock pin, or a gate, lies behind another gate.
+an SLVT ICGx5 for more than 15 registers and an ICGx4 below. Their clock pins
+load the spine with 2.2 fF, as a leaf buffer does, where the DC gates load it
+with 5.9 fF and made the free tree's leaves 14 ps later. A group whose
+registers spread over more than 30 um (half perimeter) gets the ICGx8DC, and
+one over more than 80 um is shared out among copies of its gate, with the same
+enables, each at the centre of its part; the free tree must keep within the
+256 leaf items that two spine levels take. The stage fails if a macro clock
+pin, or a gate, lies behind another gate.
 
 After global routing, and again on extracted wires in the ECO stage, the
 early leaves are delayed so that every sink falls within 60 ps of the latest
@@ -1351,11 +1360,13 @@ buffer takes about 20. The branch is budgeted at no more than release 1.0's
 latest sink at each stage: 333 ps on the global routes and 345 ps extracted,
 so that the 350 ps limit keeps its margin. If the branch cannot be held to
 that, the write-data registers stay ungated in release 1.1. Run
-``gated_trial_1`` (commit 400ccf6, ``runs/records/gated_trial_1.rst``) does
-not meet it: on its global routes the latest sink of all is 382.6 ps (an
-ungated write-enable register whose leaf the clock-tree stage's trim
-delayed), the write-data slices read up to 371.7 ps, and the whole tree
-sits about 30 ps later than release 1.0's. That is open.
+``gated_trial_1`` (commit 400ccf6, ``runs/records/gated_trial_1.rst``) did
+not meet it: on its global routes the latest sink of all was 382.6 ps and the
+write-data slices read up to 371.7 ps. With the trunk and gates above, the
+write-data slices read at most 327.5 ps on the global routes of run
+``gated_trial_6`` and the latest sink of all 338.4 ps (an ungated
+write-enable register of the V ring), so the write-data registers stay
+gated (``runs/records/gated_trial_2.rst``).
 
 
 .. _power:

@@ -295,8 +295,9 @@ foreach net [lrange $trunk_nets 1 end] {
 # level drives up to 15 leaf buffers across a wide region. Below each tree's root buffer the
 # levels between it and the leaf buffers are replaced: the leaf buffers are cut by repeated
 # halving into at most four parts, each driven by a BUFx24 at the part's centre, and the
-# parts alike, until a part holds at most 16 leaf buffers. A star of eight parts across the
-# die was 150 ps to its far end.
+# parts alike, until a part holds at most 16 leaf buffers, so two levels take 256 leaf items.
+# A star of eight parts across the die was 150 ps to its far end, and five parts of at most 14
+# (run gated_trial_5) clocked the lowest spines 5 ps later than four parts of 16.
 set spine_buffer BUFx24_ASAP7_75t_SL
 set leaves_per_spine 16
 set spine_fanout 4
@@ -645,6 +646,49 @@ if { [llength $free_root_nets] != 1 } {
   error "cts: [llength $free_root_nets] roots on the tap without unit gates, one expected"
 }
 
+# The builder's leaf clusters reach 80 um across. On run gated_trial_4 the latest sinks of the
+# free tree were on a leaf of 22 registers spread over 86 um (338.2 ps at SS on the global
+# routes, with a clock slew of 75 ps). A leaf buffer whose sinks spread over more than the
+# local gates' limit is shared out among copies of it, as the gates are.
+proc split_wide_leaf { item } {
+  set inst [lindex $item 0]
+  if { [is_gate $inst] } {
+    return [list $item]
+  }
+  set output [[$inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+  set parts [spread_parts [lmap iterm $loads { list $iterm {*}[inst_center [$iterm getInst]] }]]
+  if { [llength $parts] == 1 } {
+    return [list $item]
+  }
+  set items {}
+  set copy 0
+  foreach part $parts {
+    if { $copy == 0 } {
+      set buffer $inst
+    } else {
+      set buffer [odb::dbInst_create [ord::get_db_block] [$inst getMaster] [$inst getName]_copy_$copy]
+      $buffer setPlacementStatus PLACED
+      set net [new_clock_net [$output getName]_copy_$copy]
+      [$buffer findITerm Y] connect $net
+      foreach load $part {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      incr ::leaf_copies
+    }
+    incr copy
+    set xs [lmap load $part { lindex $load 1 }]
+    set ys [lmap load $part { lindex $load 2 }]
+    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    lappend items [list $buffer $x $y]
+  }
+  return $items
+}
+set leaf_copies 0
+
 set spine_count 0
 set tree_roots {}
 foreach net [$block getNets] {
@@ -672,6 +716,7 @@ foreach net $tree_roots {
   if { [llength $leaves] <= $leaves_per_spine } {
     continue
   }
+  set leaves [concat {*}[lmap item $leaves { split_wide_leaf $item }]]
   foreach item $leaves {
     [clock_input [lindex $item 0]] disconnect
   }
@@ -686,6 +731,7 @@ foreach net $tree_roots {
   build_levels $net $leaves {*}[inst_center [[net_driver $net] getInst]]
   puts "cts: [$net getName]: [llength $leaves] leaf buffers, [llength $levels] level buffers replaced by [expr { $spine_count - $before }]"
 }
+puts "cts: $leaf_copies copies of wide leaf buffers"
 
 foreach item $local_gates {
   if { [[[lindex $item 0] findITerm CLK] getNet] eq "NULL" } {
