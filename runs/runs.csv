@@ -23,3 +23,8 @@ release_7,2026-12-21 09:44,732349b to the ECO stages; ef0f4f8 from route_check,1
 release_8,2026-12-21 15:40,bb0d005,16,sign-off (make signoff),+58.0 (sign-off SS),0,+2.5 (sign-off FF),0,0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2,74422,10929,"a clean clone of bb0d005 in one uninterrupted make signoff from an empty build; every stage report and the final database byte-identical to release_7; sign-off OPEN: 27 passed, power and ir stopped (tool rows); IR stand-in 2.85% VDD, 2.51% VSS"
 release_9,2026-12-21 21:50,0d0a626,16,sign-off (make signoff; signoff --release),+58.0 (sign-off SS),0,+2.5 (sign-off FF),0,"0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2",74422,10929,"release 1.0: a clean clone of 0d0a626 in one uninterrupted make signoff from an empty build; SIGNOFF PASS, 29 passed; --release PASS; power 78.37 mW (macros 31.77 mW at their Liberty power); IR 2.87% VDD, 2.54% VSS (sign-off); stage reports and final database byte-identical to release_8"
 gated_trial_1,2026-12-22 12:01,400ccf6,16,global route,+36.5 (global route SS),0,+9.9 (global route FF),0,,,,"151 local clock gates: latest sink 382.6 ps at SS on the global routes against 333.2 ps for release 1.0 at the same stage (over the 350 ps limit once extracted); power estimate at the clock-tree stage 34.14 mW of standard cells against 44.28 mW for release 1.0 by the same estimate; stopped before detailed route"
+gated_trial_2,2026-12-22 19:20,829791b (clock-tree stage edited),16,global route,+34.6 (global route SS),0,+10.0 (global route FF),0,,,,"trunk stage count rounded, local gates ICGx5 and ICGx4: latest sink 344.5 ps at SS on the global routes (346.3 after the leaf balance) against 382.6 on gated_trial_1; worst clock slew 139 ps at SS on a gate over 118 um"
+gated_trial_3,2026-12-22 19:35,829791b (copy of the stage scripts),16,global route,+34.6 (global route SS),0,+10.0 (global route FF),0,,,,"as gated_trial_2 with the clock-tree stage's balance on a global route: latest sink 344.0 ps; no gain, not taken"
+gated_trial_4,2026-12-22 20:20,6e50db8,16,global route,+35.2 (global route SS),0,+9.8 (global route FF),0,,,,"spread gates made ICGx8DC (over 30 um) or copied (over 80 um, 13 copies): latest sink 338.2 ps, skew 53.2 ps at SS on the global routes"
+gated_trial_5,2026-12-22 20:50,6e50db8 (clock-tree stage edited),16,global route,,,,0,,,,"five spine parts of at most 14: every spine level 5 ps later, latest sink 347.5 ps; not taken"
+gated_trial_6,2026-12-22 21:05,bc76a41,16,global route,+35.6 (global route SS),0,+8.6 (global route FF),0,,,,"wide builder leaves copied: latest sink 338.4 ps, skew 54.9 ps at SS on the global routes; power estimate at the clock-tree stage 32.95 mW of standard cells (44.28 for release 1.0 by the same estimate)"

@@ -137,6 +137,17 @@ The write-data branch that the plan budgets (333 ps at global route) reads at
 most 327.5 ps on gated_trial_6 (``u_k_ring/u_bank1/u_write_data``), so the
 write-data registers stay gated.
 
+Power estimate
+--------------
+
+``make power-estimate`` on the clock-tree database of gated_trial_6, at TT
+with the workload's gate duties (``runs/power/estimate_gated_trial_6_cts.txt``):
+32.95 mW of standard cells (64.81 mW in all, less the macros' 31.86 mW),
+against 34.14 mW for gated_trial_1 and 44.28 mW for release 1.0 by the same
+estimate. The clock network's share with every clock free fell from 16.15 to
+14.56 mW with the plain gates. The estimate is not sign-off's figure, which
+read 2.3 mW above it on release 1.0.
+
 Open after these runs
 ---------------------
 
