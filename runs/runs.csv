@@ -28,3 +28,4 @@ gated_trial_3,2026-12-22 19:35,829791b (copy of the stage scripts),16,global rou
 gated_trial_4,2026-12-22 20:20,6e50db8,16,global route,+35.2 (global route SS),0,+9.8 (global route FF),0,,,,"spread gates made ICGx8DC (over 30 um) or copied (over 80 um, 13 copies): latest sink 338.2 ps, skew 53.2 ps at SS on the global routes"
 gated_trial_5,2026-12-22 20:50,6e50db8 (clock-tree stage edited),16,global route,,,,0,,,,"five spine parts of at most 14: every spine level 5 ps later, latest sink 347.5 ps; not taken"
 gated_trial_6,2026-12-22 21:05,bc76a41,16,global route,+35.6 (global route SS),0,+8.6 (global route FF),0,,,,"wide builder leaves copied: latest sink 338.4 ps, skew 54.9 ps at SS on the global routes; power estimate at the clock-tree stage 32.95 mW of standard cells (44.28 for release 1.0 by the same estimate)"
+gated_full_1,2026-12-22 22:58,bc76a41,16,ECO (failed),+51.4 (extracted SS before the ECO),0,-0.3 (extracted FF before the ECO),0,"0 router markers after 8 passes; ECO route 8,124 markers after 30 passes, stage failed",,,"latest sink 336.6 ps at SS, skew 56.4 ps on the ECO's extraction (release 1.0: 344.4 ps); the ECO route did not converge (cause not known); no final database, views or sign-off"

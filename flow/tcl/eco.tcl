@@ -211,8 +211,9 @@ close $out
 # at most.
 set_thread_count 12
 set route_log [file join $::env(TMPDIR) seguidilla_attn_eco_route_[pid].log]
+set route_markers [flow_report_file [expr { $::eco_clock_balance ? "eco_route_violations.rpt" : "eco_timing_route_violations.rpt" }]]
 for { set attempt 0 } { 1 } { incr attempt } {
-  if { ![catch { tee -file $route_log [list detailed_route -or_seed 17 -droute_end_iter 30 -verbose 1] } message] } {
+  if { ![catch { tee -file $route_log [list detailed_route -or_seed 17 -droute_end_iter 30 -output_drc $route_markers -verbose 1] } message] } {
     break
   }
   set in [open $route_log r]

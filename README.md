@@ -48,24 +48,38 @@ of held register groups outside the five gated units (151 local gates in
 front of 4,480 registers, `rtl/gated_register.sv`), and the clock-tree stage
 is rewritten for them. The configuration adds the goal of at most 40.0 mW of
 standard-cell power (`power_mw - macro_power_mw`, 46.60 mW on release 1.0).
-The head builds with `make signoff`, but no full build of it has been run,
-its views in `views/` are still release 1.0's (so sign-off's `rebuilt` check
-is expected to fail on it until they are rebuilt and committed), and it is
-not signed off. What the head's one trial run showed
-(`runs/records/gated_trial_1.rst`, run `gated_trial_1` on commit 400ccf6,
-through global route only):
+No build of the head has reached a final database, its views in `views/` are
+still release 1.0's (so sign-off's `rebuilt` check is expected to fail on it
+until they are rebuilt and committed), and it is not signed off.
 
-- open: clock insertion. The latest sink at SS reads 382.6 ps on the global
-  routes, against 333.2 ps for release 1.0 at the same stage; with release
-  1.0's extraction step of 11 ps that is about 394 ps against the limit of
-  350 ps. The latest sinks are ungated SRAM enable registers on leaves that
-  the clock-tree stage's leaf trim delayed to meet the gated registers, and
-  the whole tree sits about 30 ps later than release 1.0's.
-- power, by the project's estimate before routing (`make power-estimate`,
-  not sign-off's figure): 34.14 mW of standard cells against 44.28 mW for
-  release 1.0 by the same estimate, a saving of 10.1 mW.
-- global route without overflow, setup +36.5 ps at SS and hold +9.9 ps at
-  FF after repair; 478 hold buffers at global route against 89.
+What the runs of the head showed (commit bc76a41 for the clock-tree stage;
+`runs/records/gated_trial_2.rst`, `runs/records/gated_full_1.rst`):
+
+- clock insertion, closed at the stages run so far: the first trial
+  (`gated_trial_1`, 400ccf6) read 382.6 ps at SS on the global routes
+  against 333.2 ps for release 1.0. A third trunk repeater, the DC clock
+  gates' 5.9 fF clock pins on the spines and the balance's delay buffers
+  caused it. With two repeaters, ICGx5 and ICGx4 local gates, ICGx8DC only
+  for groups spread over more than 30 um and copies of gates and leaf
+  buffers spread over more than 80 um, run `gated_full_1` read 338.4 ps on
+  the global routes and 336.6 ps (skew 56.4 ps) on the ECO stage's
+  extraction, against 344.4 ps for release 1.0 and the limit of 350 ps.
+  Sign-off has not measured it.
+- open: the ECO stage's route. On `gated_full_1` the detailed route ended
+  with no marker in 8 passes, but the ECO's route (27 cells changed, 53 nets
+  rerouted) left 8,124 markers over the whole block after 30 passes, and the
+  stage failed. On release 1.0 the same stage's route converged in four
+  passes. The cause is not known; the stage now writes the router's marker
+  report (`eco_route_violations.rpt`) so that the next run shows the kinds.
+- power, by the project's estimate at the clock-tree stage
+  (`make power-estimate`, not sign-off's figure): 32.95 mW of standard
+  cells against 44.28 mW for release 1.0 by the same estimate, a saving of
+  11.3 mW. Sign-off's power check has not been run on the head.
+- worst clock slew at SS on the global routes 82 ps (a result port slice
+  behind an ICGx8DC), against 66 ps on release 1.0, whose worst at TT after
+  extraction was 46.7 ps (limit 60 ps at TT). Not yet measured at TT.
+- a detailed route of this design takes 27 to 32 GB, so two cannot run side
+  by side on the 47 GB build machine.
 
 Sign-off judges power and IR drop at the macros' Liberty power (3.16 to
 3.20 mW each, 31.77 mW for the ten), above the specification's 18.2 mW, so
