@@ -1199,6 +1199,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Leaf nets take the default rule
+# The builder gives each gate's output net a rule of double spacing, as the root of the gate's
+# tree. A local gate's output now reaches its registers' clock pins on M1, or a trim buffer's,
+# and so do the nets that the trim makes from it: on run gated_full_1 the router ended its
+# route of 252 such nets without a marker, but every later route of the same database (the
+# ECO's, and a route of two passes with no change) found 8,123 M1 and M2 spacing markers at
+# their pins, which 30 passes did not remove. Leaf nets and local gates' outputs take the
+# default rule.
+set leaf_rules 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] eq "NULL" } {
+    continue
+  }
+  set driver [net_driver $net]
+  set local_gate_output [expr { $driver ne "" && [is_gate [$driver getInst]] && ![is_unit_gate [$driver getInst]] }]
+  if { [drives_sink $net] || $local_gate_output } {
+    $net setNonDefaultRule NULL
+    incr leaf_rules
+  }
+}
+puts "cts: $leaf_rules leaf nets and local gate outputs back on the default rule"
+
 # No macro clock pin may sit behind a clock gate: a closed gate would stop its reads.
 foreach inst [flow_macro_insts] {
   set gate [gate_above [[$inst findITerm clk] getNet]]

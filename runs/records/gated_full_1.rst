@@ -82,13 +82,11 @@ stage failed as it must::
 On release 1.0 the same stage's first pass left 83 markers. Here the first
 pass's track assignment covered 334,913 vertical and 245,243 horizontal
 wires, about the whole design, and its markers came in every region of the
-block, not only beside the 27 changed cells. The cause is not known. The
-stage's route does not write a marker report, so the kinds of marker were not
-seen; OpenROAD's ``drt::check_drc`` reads 541 markers on the clean
-routed database (``5_2_route.odb``) and 602 on the ECO's, which does not
-separate them. The next step is to rerun the ECO stage on this
-``5_2_route.odb`` with the router's marker report switched on, and to compare
-its first pass with release 1.0's.
+block, not only beside the 27 changed cells. The stage's route wrote no
+marker report (it does now, ``eco_route_violations.rpt``). OpenROAD's
+``drt::check_drc`` reads 541 markers on the clean routed database
+(``5_2_route.odb``) and 602 on the ECO's, which does not separate them; the
+probe below does.
 
 The ECO stage's extraction warned 58 times that a net of the SPEF was not
 found (STA-1650), all on the macro clock-buffer nets that the clock-tree
@@ -96,6 +94,32 @@ stage's leaf trim renamed (for example
 ``u_k_ring/u_bank0/u_k_ring/u_bank0/u_k_ring_u_bank0_u_macro_clkbuf_net_trimmed4808_trimmed4895``):
 those nets' extracted parasitics are not read in the ECO's timing. Whether
 release 1.0's ECO saw the same warning was not checked.
+
+Cause of the ECO route's markers
+--------------------------------
+
+A route of two passes on the routed database with no change at all
+(``detailed_route -or_seed 17 -droute_end_iter 1 -output_drc``, same
+threads and layers, a session of its own) ended with 8,123 markers, so the
+ECO's edits are not the cause. Every marker is Metal Spacing, 7,222 on M1 and
+900 on M2, and 8,063 of them name a local gate's output net (``gated_clk``)
+or a net that the leaf trim made from one, against a register of that net or
+a supply rail::
+
+    Metal Spacing
+        srcs: inst:u_k_ring/u_write_register/q\[0\]$_DFF_P_ net:u_k_ring/u_write_register/g_slice\[0\].gated_clk_trimmed4756
+        bbox = (41.9220, 33.7840) - (41.9440, 33.7950) on Layer M1
+
+252 of those nets carry a rule of double spacing (``CTS_NDR_*``) that the tree
+builder gave each gate's output as the root of the gate's tree. On release
+1.0 only the five unit gates had such a net, and each drove one root buffer;
+the local gates' outputs now reach register clock pins or a trim buffer's
+pin. Of the markers that name such a net, 4,254 name a gate's own output and
+3,809 a net of the trim. The clock-tree stage now returns every leaf net (one
+that drives a register or macro clock pin) and every local gate's output to
+the default rule before it saves (214 nets on this placement). The stage was
+run with that change; the global route, the detailed route and the ECO have not been run
+with it.
 
 Not done
 --------

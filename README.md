@@ -69,8 +69,12 @@ What the runs of the head showed (commit bc76a41 for the clock-tree stage;
   with no marker in 8 passes, but the ECO's route (27 cells changed, 53 nets
   rerouted) left 8,124 markers over the whole block after 30 passes, and the
   stage failed. On release 1.0 the same stage's route converged in four
-  passes. The cause is not known; the stage now writes the router's marker
-  report (`eco_route_violations.rpt`) so that the next run shows the kinds.
+  passes. A route of the same database without any change found the same
+  8,123 markers: M1 and M2 spacing at the register pins of the local gates'
+  output nets, which carried the tree builder's double-spacing rule. The
+  clock-tree stage now puts those nets on the default rule; no route has
+  been run with that change yet. The ECO stage now writes the router's
+  marker report (`eco_route_violations.rpt`).
 - power, by the project's estimate at the clock-tree stage
   (`make power-estimate`, not sign-off's figure): 32.95 mW of standard
   cells against 44.28 mW for release 1.0 by the same estimate, a saving of
