@@ -145,7 +145,16 @@ corner; its figures are in the same section of ``doc/report.rst``.
 
 The QK array, softmax, PV array, normalizer and walker run on gated clocks.
 Their integrated clock-gate cells sit behind the ``clock_gate`` wrapper, and
-the test enable of every gate is ``scan_en``. The block has eight scan
+the test enable of every gate is ``scan_en``. Since release 1.1, 151 more
+gates, also behind ``clock_gate``, sit on the free clock in front of the
+register groups that hold for most cycles: the SRAM wrappers' address and
+write-data registers, the rings' and the query buffer's write registers, the
+output buffer's write and read registers, the fill unit's two entries and
+the result port's three entries (``doc/plan.rst``, Clock gating). Each of
+these gates takes the place of a leaf buffer of the tree, and its registers
+are among the sinks over which the insertion delay and skew above are
+measured. The block's clock power therefore follows the traffic at its ports
+(see `Power`_). The block has eight scan
 chains, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``. Scan shift runs at
 200 MHz on both clocks. In shift, ``scan_en = 1`` opens every clock gate and
 ``test_mode = 1`` bypasses the reset synchronizers. Both inputs must be 0 in
