@@ -911,7 +911,9 @@ dict for {name sinks} $tree_sink_lists {
 # Leaf trim
 # Within a tree the leaves nearest its root come early. A leaf whose earliest sink comes more
 # than the trim window before the latest sink of all, and whose latest sink has room for one
-# more buffer's delay, gets a buffer ahead of its sinks, beside its driver.
+# more buffer's delay, gets a buffer ahead of its sinks, at their centre. Beside its driver it
+# drove 30 result port registers over 58 um from their west end (clkbuf_leaf_18_clk_regs),
+# with 64.7 ps of clock slew at TT on the extracted wires of run gated_full_2 (limit 60).
 set trim_buffer BUFx12f_ASAP7_75t_SL
 set trim_window 45.0
 set trim_step 25.0
@@ -938,8 +940,15 @@ for { set round 0 } { $round < 2 } { incr round } {
     if { $low >= $latest - $trim_window || $high + $trim_step > $latest } {
       continue
     }
-    set driver [net_driver [$block findNet $net]]
-    lassign [inst_center [$driver getInst]] x y
+    # A macro's centre is far from its clock pin: a macro's leaf keeps the buffer beside its driver.
+    set sink_insts [lmap iterm [dict get $leaf_nets $net] { $iterm getInst }]
+    if { [llength [lsearch -all -inline -not [lmap inst $sink_insts { is_flop $inst }] 1]] } {
+      lassign [inst_center [[net_driver [$block findNet $net]] getInst]] x y
+    } else {
+      set points [lmap inst $sink_insts { inst_center $inst }]
+      set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
+    }
     set loads [lmap iterm [dict get $leaf_nets $net] { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     insert_buffer -buffer_cell $trim_buffer -net $net -load_pins $loads -location [list $x $y] \
       -buffer_name ${net}_trim -net_name ${net}_trimmed
@@ -955,6 +964,65 @@ for { set round 0 } { $round < 2 } { incr round } {
   }
   estimate_parasitics -placement
 }
+
+# Wide gates after the trim
+# A local gate that the trim left driving its registers itself, over more than 50 um, is cut
+# in two, and the copy takes the gate's clock net, enables and a part of its registers. On run
+# gated_full_2 such ICGx8DC gates (fill unit and result port slices over 57 to 66 um) gave 48
+# to 67 ps of clock slew at TT on the extracted wires, against the limit of 60 ps.
+set late_gate_spread 50.0
+set late_copies 0
+set wide_gates {}
+foreach inst [$block getInsts] {
+  if { [is_gate $inst] && ![is_unit_gate $inst] } {
+    lappend wide_gates $inst
+  }
+}
+foreach gate $wide_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not [$output getITerms] [$gate findITerm GCLK]]
+  if { [llength $loads] < 2 || [llength [lsearch -all -inline -not [lmap iterm $loads { is_flop [$iterm getInst] }] 1]] } {
+    continue
+  }
+  set items [lmap iterm $loads { list $iterm {*}[inst_center [$iterm getInst]] }]
+  if { [items_spread $items] <= $late_gate_spread } {
+    continue
+  }
+  set base [regsub {_copy_[0-9]+$} [$gate getName] {}]
+  set net_base [regsub {_copy_[0-9]+$} [$output getName] {}]
+  set number 1
+  while { [$block findInst ${base}_copy_$number] ne "NULL" || [$block findNet ${net_base}_copy_$number] ne "NULL" } {
+    incr number
+  }
+  lassign [split_items $items 2] kept moved
+  set copy [odb::dbInst_create $block [$gate getMaster] ${base}_copy_$number]
+  foreach term {CLK ENA SE} {
+    [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+  }
+  set copy_output [new_clock_net ${net_base}_copy_$number]
+  [$copy findITerm GCLK] connect $copy_output
+  $copy setPlacementStatus PLACED
+  foreach item $moved {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $copy_output
+  }
+  foreach pair [list [list $gate $kept] [list $copy $moved]] {
+    lassign $pair inst part
+    set xs [lmap item $part { lindex $item 1 }]
+    set ys [lmap item $part { lindex $item 2 }]
+    $inst setLocation [ord::microns_to_dbu [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]] \
+      [ord::microns_to_dbu [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+    if { [items_spread $part] > $wide_gate_spread } {
+      $inst swapMaster $wide_gate_master
+    } else {
+      $inst swapMaster [expr { [llength $part] > $leaf_cluster / 2 ? $large_gate_master : $small_gate_master }]
+    }
+  }
+  puts [format "cts: %s over %.1f um cut in two, copy %s" [$gate getName] [items_spread $items] [$copy getName]]
+  incr late_copies
+}
+puts "cts: $late_copies wide local gates cut in two after the trim"
+estimate_parasitics -placement
 
 # Scan chains in clock leaf order
 # A scan link between flops on different leaves needed a hold buffer in most cases: the
