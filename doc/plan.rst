@@ -1341,6 +1341,15 @@ enables, each at the centre of its part; the free tree must keep within the
 256 leaf items that two spine levels take. The stage fails if a macro clock
 pin, or a gate, lies behind another gate.
 
+Early leaves get a trim buffer at the centre of their registers (a macro's
+leaf keeps it beside the leaf buffer, since the macro's centre is far from
+its clock pin). A local gate that the trim leaves driving registers over
+more than 50 um is cut in two once more, the copy on the same spine net, so
+no spine gains a level. On run ``gated_full_2`` a trim buffer beside a leaf
+buffer at the end of its row, and an ICGx8DC over 66 um, gave 64.7 and
+67.2 ps of clock slew at TT against the limit of 60 ps
+(``runs/records/gated_full_2.rst``).
+
 After global routing, and again on extracted wires in the ECO stage, the
 early leaves are delayed so that every sink falls within 60 ps of the latest
 one. The latest sink never moves, so this never adds insertion delay.
