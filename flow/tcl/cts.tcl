@@ -911,10 +911,17 @@ dict for {name sinks} $tree_sink_lists {
 # Leaf trim
 # Within a tree the leaves nearest its root come early. A leaf whose earliest sink comes more
 # than the trim window before the latest sink of all, and whose latest sink has room for one
-# more buffer's delay, gets a buffer ahead of its sinks, at their centre. Beside its driver it
-# drove 30 result port registers over 58 um from their west end (clkbuf_leaf_18_clk_regs),
-# with 64.7 ps of clock slew at TT on the extracted wires of run gated_full_2 (limit 60).
+# more buffer's delay, gets a buffer ahead of its sinks, at their centre. The stage's
+# placement can still move it: the trim of clkbuf_leaf_18_clk_regs in the result port ended
+# the stage beside that buffer, at the west end of its 30 registers over 58 um.
+#
+# A BUFx12f there gave 64.0 ps of clock slew at TT on the extracted wires of run
+# gated_full_3, and 61.3 ps behind a result port gate (32 registers over 51 um), against the
+# limit of 60 ps; elsewhere BUFx12f trims over 60 to 80 um gave 40 to 46 ps. A trim whose
+# registers spread over more than 40 um (half perimeter) is a BUFx24.
 set trim_buffer BUFx12f_ASAP7_75t_SL
+set wide_trim_buffer BUFx24_ASAP7_75t_SL
+set wide_trim_spread 40.0
 set trim_window 45.0
 set trim_step 25.0
 set leaf_nets [dict create]
@@ -950,7 +957,9 @@ for { set round 0 } { $round < 2 } { incr round } {
       set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
     }
     set loads [lmap iterm [dict get $leaf_nets $net] { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    insert_buffer -buffer_cell $trim_buffer -net $net -load_pins $loads -location [list $x $y] \
+    set spread [items_spread [lmap inst $sink_insts { list $inst {*}[inst_center $inst] }]]
+    set buffer_cell [expr { $spread > $wide_trim_spread ? $wide_trim_buffer : $trim_buffer }]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location [list $x $y] \
       -buffer_name ${net}_trim -net_name ${net}_trimmed
     # The tool appends a number to the new net's name: it is read back from a sink.
     set sinks [dict get $leaf_nets $net]
