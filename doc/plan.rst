@@ -1343,7 +1343,11 @@ pin, or a gate, lies behind another gate.
 
 Early leaves get a trim buffer at the centre of their registers (a macro's
 leaf keeps it beside the leaf buffer, since the macro's centre is far from
-its clock pin). A local gate that the trim leaves driving registers over
+its clock pin), a BUFx12f, or a BUFx24 where the registers spread over more
+than 40 um. The stage's placement can still move a trim buffer off the
+centre of a full row: on run ``gated_full_3`` a BUFx12f left at the end of
+a row of result port registers, and another over 51 um, gave 64.0 and
+61.3 ps of clock slew at TT (``runs/records/gated_full_3.rst``). A local gate that the trim leaves driving registers over
 more than 50 um is cut in two once more, the copy on the same spine net, so
 no spine gains a level. On run ``gated_full_2`` a trim buffer beside a leaf
 buffer at the end of its row, and an ICGx8DC over 66 um, gave 64.7 and

@@ -48,40 +48,41 @@ of held register groups outside the five gated units (151 local gates in
 front of 4,480 registers, `rtl/gated_register.sv`), and the clock-tree stage
 is rewritten for them. The configuration adds the goal of at most 40.0 mW of
 standard-cell power (`power_mw - macro_power_mw`, 46.60 mW on release 1.0).
-No build of the head has reached a final database, its views in `views/` are
-still release 1.0's (so sign-off's `rebuilt` check is expected to fail on it
-until they are rebuilt and committed), and it is not signed off.
+It is not signed off, and no release run of it has been made.
 
-What the runs of the head showed (commit bc76a41 for the clock-tree stage;
-`runs/records/gated_trial_2.rst`, `runs/records/gated_full_1.rst`):
+The views in `views/` are those of run `gated_full_3` (commit b0753d5). The
+clock-tree stage changed after it (20e7c7f), so sign-off's `rebuilt` check
+is expected to fail on the head until the views of a build of the head are
+committed.
 
-- clock insertion, closed at the stages run so far: the first trial
-  (`gated_trial_1`, 400ccf6) read 382.6 ps at SS on the global routes
-  against 333.2 ps for release 1.0. A third trunk repeater, the DC clock
-  gates' 5.9 fF clock pins on the spines and the balance's delay buffers
-  caused it. With two repeaters, ICGx5 and ICGx4 local gates, ICGx8DC only
-  for groups spread over more than 30 um and copies of gates and leaf
-  buffers spread over more than 80 um, run `gated_full_1` read 338.4 ps on
-  the global routes and 336.6 ps (skew 56.4 ps) on the ECO stage's
-  extraction, against 344.4 ps for release 1.0 and the limit of 350 ps.
-  Sign-off has not measured it.
-- open: the ECO stage's route. On `gated_full_1` the detailed route ended
-  with no marker in 8 passes, but the ECO's route (27 cells changed, 53 nets
-  rerouted) left 8,124 markers over the whole block after 30 passes, and the
-  stage failed. On release 1.0 the same stage's route converged in four
-  passes. A route of the same database without any change found the same
-  8,123 markers: M1 and M2 spacing at the register pins of the local gates'
-  output nets, which carried the tree builder's double-spacing rule. The
-  clock-tree stage now puts those nets on the default rule; no route has
-  been run with that change yet. The ECO stage now writes the router's
-  marker report (`eco_route_violations.rpt`).
-- power, by the project's estimate at the clock-tree stage
-  (`make power-estimate`, not sign-off's figure): 32.95 mW of standard
-  cells against 44.28 mW for release 1.0 by the same estimate, a saving of
-  11.3 mW. Sign-off's power check has not been run on the head.
-- worst clock slew at SS on the global routes 82 ps (a result port slice
-  behind an ICGx8DC), against 66 ps on release 1.0, whose worst at TT after
-  extraction was 46.7 ps (limit 60 ps at TT). Not yet measured at TT.
+What the runs of the head showed (`runs/records/gated_full_2.rst`,
+`runs/records/gated_full_3.rst`; both are builds to a final database with
+a partial sign-off run, not release runs):
+
+- power, closed on run `gated_full_2` (189efd3), sign-off's `power` check
+  on the workload at TT: 67.80 mW for the block against 78.37 mW on release
+  1.0, of which the standard cells draw 36.04 mW (goal at most 40.0; 46.60
+  on release 1.0): clock network 10.77 mW (15.57), sequential 14.19 mW
+  (19.88), combinational 11.08 mW (11.15), leakage 1.57 mW (1.56). IR drop
+  2.56% on VDD and 2.43% on VSS (2.87% and 2.54% on release 1.0).
+- routing, closed on both runs: the detailed route and both ECO routes end
+  with no marker (the ECO route of `gated_full_1` did not converge until the
+  local gates' output nets left the tree builder's double-spacing rule,
+  189efd3).
+- clock insertion and skew, closed on both runs: on `gated_full_3`, 331.2 /
+  277.6 / 251.1 ps of insertion and 58.0 / 48.6 / 49.0 ps of skew at SS /
+  TT / FF, extracted, against 350 and 80 ps (release 1.0: 344.4 ps at SS).
+- setup and hold, closed on both runs: sign-off `slack` passes, +47.3 ps of
+  setup at SS and +5.0 ps of hold at FF on `gated_full_3` (release 1.0:
+  +58.0 and +2.5 ps).
+- open: clock-pin slew at TT. Sign-off's `clocks` check read 67.2 ps (19
+  pins) on `gated_full_2` and 64.0 ps (12 pins) on `gated_full_3`, against
+  the limit of 60 ps. On `gated_full_3` the pins lie behind two BUFx12f leaf
+  trim buffers in the result port. Commit 20e7c7f makes a trim buffer over
+  more than 40 um a BUFx24; its build is running and not yet judged.
+- not run on the head: the full sign-off (bench, gate-level simulation,
+  coverage, mutants, equivalence, DRC, LVS and the rest), the scan flush and
+  the four-state reset check.
 - a detailed route of this design takes 27 to 32 GB, so two cannot run side
   by side on the 47 GB build machine.
 
