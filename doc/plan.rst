@@ -1347,7 +1347,14 @@ its clock pin), a BUFx12f, or a BUFx24 where the registers spread over more
 than 40 um. The stage's placement can still move a trim buffer off the
 centre of a full row: on run ``gated_full_3`` a BUFx12f left at the end of
 a row of result port registers, and another over 51 um, gave 64.0 and
-61.3 ps of clock slew at TT (``runs/records/gated_full_3.rst``). A local gate that the trim leaves driving registers over
+61.3 ps of clock slew at TT (``runs/records/gated_full_3.rst``).
+
+Every clock net but the trunk is routed on the default rule. The tree
+builder's double-spacing rules reach M1 and M2, where they meet the supply
+rails at the cells' pins: a first route passes them, but a later route that
+reaches those nets (an ECO's) leaves markers that it cannot remove (runs
+``gated_full_1`` and ``gated_full_4``). The trunk's own rule widens and
+spaces M4 to M7 only. A local gate that the trim leaves driving registers over
 more than 50 um is cut in two once more, the copy on the same spine net, so
 no spine gains a level. On run ``gated_full_2`` a trim buffer beside a leaf
 buffer at the end of its row, and an ICGx8DC over 66 um, gave 64.7 and

@@ -31,3 +31,4 @@ gated_trial_6,2026-12-22 21:05,bc76a41,16,global route,+35.6 (global route SS),0
 gated_full_1,2026-12-22 22:58,bc76a41,16,ECO (failed),+51.4 (extracted SS before the ECO),0,-0.3 (extracted FF before the ECO),0,"0 router markers after 8 passes; ECO route 8,124 markers after 30 passes, stage failed",,,"latest sink 336.6 ps at SS, skew 56.4 ps on the ECO's extraction (release 1.0: 344.4 ps); the ECO route did not converge (cause not known); no final database, views or sign-off"
 gated_full_2,2026-12-23 01:02,189efd3,16,final database; partial sign-off,+37.1 (sign-off SS),0,+5.0 (sign-off FF),0,0 router markers after 5 passes and after both ECO routes,,,"latest sink 336.6 ps at SS, skew 55.1 ps extracted; sign-off clocks failed: clock-pin slew 67.2 ps at TT (19 pins, a fill-entry ICGx8DC over 66 um and a trim buffer at the end of a 58 um leaf); power 67.80 mW, standard cells 36.04 mW (goal 40.0); IR 2.56% VDD, 2.43% VSS; views committed (f92fa5e)"
 gated_full_3,2026-12-23 02:31,b0753d5,16,final database; partial sign-off,+47.3 (sign-off SS),0,+5.0 (sign-off FF),0,0 router markers after 7 passes and after both ECO routes,,,"trim buffers placed at the centre of their registers, gates over 50 um cut after the trim (5): fill unit pins within the slew limit; sign-off clocks failed on 64.0 ps of clock-pin slew at TT (12 pins behind two BUFx12f trims in the result port); insertion 331.2 ps at SS, skew 58.0 ps; views committed (3686e42); its release run stopped in detailed route"
+gated_full_4,2026-12-23 04:25,20e7c7f,16,ECO (failed),+46.2 (extracted SS before the ECO),0,-2.7 (extracted FF before the ECO),0,"0 router markers after 7 passes; ECO route 108 markers after 30 passes, stage failed",,,"49 leaf trims made BUFx24; the ECO's retry after DRT-1231 left 108 M1 and M2 spacing markers at 58 clock nets that kept the tree builder's double-spacing rule; no final database, views or sign-off"

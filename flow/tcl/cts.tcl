@@ -1276,27 +1276,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Leaf nets take the default rule
-# The builder gives each gate's output net a rule of double spacing, as the root of the gate's
-# tree. A local gate's output now reaches its registers' clock pins on M1, or a trim buffer's,
-# and so do the nets that the trim makes from it: on run gated_full_1 the router ended its
-# route of 252 such nets without a marker, but every later route of the same database (the
-# ECO's, and a route of two passes with no change) found 8,123 M1 and M2 spacing markers at
-# their pins, which 30 passes did not remove. Leaf nets and local gates' outputs take the
-# default rule.
+# Clock nets take the default rule
+# The builder gives each root and gate output net a rule of double spacing on every layer. On
+# M1 and M2 that rule meets the supply rails at the cells' pins: the first route of a database
+# ends without a marker, but a later route that reaches those nets does not. On run
+# gated_full_1 the ECO's route, and a route of two passes with no change, found 8,123 M1 and
+# M2 spacing markers at local gate outputs and trim nets, which 30 passes did not remove. On
+# run gated_full_4, with only leaf nets and local gate outputs on the default rule, the ECO's
+# retry after a pin without access point (DRT-1231) left 108 markers, 98 of them M1 and M2
+# spacing at the 58 clock nets that kept the builder's rule (trim nets between two trim
+# buffers, roots, unit gate outputs, the clock ports' nets) and the rails. Every clock net
+# but the trunk takes the default rule; the trunk's own rule widens and spaces M4 to M7 only.
 set leaf_rules 0
 foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] eq "NULL" } {
+  set rule [$net getNonDefaultRule]
+  if { $rule eq "NULL" || [$rule getName] eq "clock_trunk" } {
     continue
   }
-  set driver [net_driver $net]
-  set local_gate_output [expr { $driver ne "" && [is_gate [$driver getInst]] && ![is_unit_gate [$driver getInst]] }]
-  if { [drives_sink $net] || $local_gate_output } {
-    $net setNonDefaultRule NULL
-    incr leaf_rules
-  }
+  $net setNonDefaultRule NULL
+  incr leaf_rules
 }
-puts "cts: $leaf_rules leaf nets and local gate outputs back on the default rule"
+puts "cts: $leaf_rules clock nets back on the default rule, the trunk keeps its own"
 
 # No macro clock pin may sit behind a clock gate: a closed gate would stop its reads.
 foreach inst [flow_macro_insts] {

@@ -51,7 +51,7 @@ standard-cell power (`power_mw - macro_power_mw`, 46.60 mW on release 1.0).
 It is not signed off, and no release run of it has been made.
 
 The views in `views/` are those of run `gated_full_3` (commit b0753d5). The
-clock-tree stage changed after it (20e7c7f), so sign-off's `rebuilt` check
+clock-tree stage changed after it (20e7c7f and the head), so sign-off's `rebuilt` check
 is expected to fail on the head until the views of a build of the head are
 committed.
 
@@ -79,7 +79,15 @@ a partial sign-off run, not release runs):
   pins) on `gated_full_2` and 64.0 ps (12 pins) on `gated_full_3`, against
   the limit of 60 ps. On `gated_full_3` the pins lie behind two BUFx12f leaf
   trim buffers in the result port. Commit 20e7c7f makes a trim buffer over
-  more than 40 um a BUFx24; its build is running and not yet judged.
+  more than 40 um a BUFx24. Its build, run `gated_full_4`
+  (`runs/records/gated_full_4.rst`), stopped in the ECO stage, so sign-off
+  has not measured the slew with it.
+- open: the ECO route of `gated_full_4`. After a pin without an access
+  point (DRT-1231) the stage's retry left 108 markers after 30 passes, M1
+  and M2 spacing between the rails and 58 clock nets that kept the tree
+  builder's double-spacing rule. The clock-tree stage now gives every clock
+  net but the trunk the default rule (270 nets); that stage and global
+  route have been run with it, the detailed route and the ECO have not.
 - not run on the head: the full sign-off (bench, gate-level simulation,
   coverage, mutants, equivalence, DRC, LVS and the rest), the scan flush and
   the four-state reset check.
