@@ -71,5 +71,22 @@ latest sink 338.4 ps at SS and skew 56.0 ps on the global routes, setup
 +35.2 ps at SS and hold +10.0 ps at FF after the stage's repair. The
 detailed route and the ECO were not run.
 
-Not measured on this run: the clock slew of the BUFx24 trims at TT on
-sign-off's parasitics, since the run has no final database.
+Clock slew of the BUFx24 trims
+------------------------------
+
+The run has no final database, so sign-off has not measured its slew. A
+one-off OpenSTA query of every register clock pin's slew at TT, with
+OpenROAD's extraction (the kit's ``rcx_patterns.rules``), was run on two
+databases. It is not a committed script, and its figures are estimates
+against sign-off's:
+
+================================================  =========================================
+Database                                          Worst register clock-pin slew at TT
+================================================  =========================================
+gated_full_3, final (sign-off read 63.997 ps)     63.997 ps, ``u_result_port/res_data[93]``
+gated_full_4, routed, before the ECO              54.6 ps, ``u_sequencer/next_slot[3]``
+                                                  (builder leaf ``clkbuf_leaf_62_clk_regs``)
+================================================  =========================================
+
+On gated_full_3 the query equals sign-off's figure. On gated_full_4 the
+result port's pins are no longer the worst, and no pin is over 60 ps.

@@ -81,7 +81,10 @@ a partial sign-off run, not release runs):
   trim buffers in the result port. Commit 20e7c7f makes a trim buffer over
   more than 40 um a BUFx24. Its build, run `gated_full_4`
   (`runs/records/gated_full_4.rst`), stopped in the ECO stage, so sign-off
-  has not measured the slew with it.
+  has not measured the slew with it. A one-off OpenSTA query with
+  OpenROAD's extraction, which read sign-off's 64.0 ps exactly on
+  `gated_full_3`, reads 54.6 ps worst on `gated_full_4`'s routed database
+  before the ECO (an estimate, not sign-off's figure).
 - open: the ECO route of `gated_full_4`. After a pin without an access
   point (DRT-1231) the stage's retry left 108 markers after 30 passes, M1
   and M2 spacing between the rails and 58 clock nets that kept the tree
