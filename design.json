@@ -78,6 +78,7 @@
       "+test=workload +case=workload",
       "+test=extents",
       "+test=backpressure",
+      "+test=backpressure +verilator+seed+2",
       "+test=busy",
       "+test=abort",
       "+test=core_reset",
