@@ -300,7 +300,9 @@ its RTL was written. The reviewer found six serious cases.
        the free tree.
      - The clock-tree stage's own check, then sign-off's gate-level
        simulation and equivalence
-     - Open until the release run
+     - Passed on run release_11 (commit e3b6f31): the stage's checks
+       passed (10 macro clock pins on the free clock), and sign-off's
+       ``gatesim`` and ``equiv`` pass
    * - P3
      - Release 1.0's latest sink at SS is a ring write-data register (344.4
        ps of 350). A gate on that branch adds about 38 ps at SS, and stage
@@ -311,7 +313,8 @@ its RTL was written. The reviewer found six serious cases.
        The write-data branch is budgeted by name in :doc:`plan` and each
        stage is judged against release 1.0's reading at the same stage.
      - The insertion and skew check at SS, TT and FF on the release run
-     - Open until the release run
+     - Passed on run release_11: 336.9 / 281.8 / 254.7 ps of insertion and
+       59.9 / 50.8 / 50.4 ps of skew at SS / TT / FF, extracted
    * - P4
      - The result port loads on ``!res_valid || res_ready``. A gate at the
        tap needs its enable about 100 ps before the register's clock edge,
@@ -322,7 +325,8 @@ its RTL was written. The reviewer found six serious cases.
        hold multiplexer for ``res_ready``; the result output register and
        the fill input register stay ungated.
      - Sign-off's slack check on the gates' enable pins
-     - Open until the release run
+     - Passed on run release_11: sign-off's ``slack`` passes in every mode
+       and corner (+47.2 ps of setup at SS)
    * - P5
      - Views taken from the release run leave release 1.0's Liberty in the
        release commit, so sign-off's ``rebuilt`` check fails; pending rows
@@ -332,7 +336,8 @@ its RTL was written. The reviewer found six serious cases.
      - One full build first, its views committed, then the clean-clone
        release run. No pending row for mutants.
      - The release run's ``rebuilt`` and ``mutants`` checks
-     - Open until the release run
+     - Passed on run release_11: ``rebuilt`` and ``mutants`` pass, and
+       ``--release`` passes on the same build
    * - P6
      - A register group inside a gated unit behind a gate of its own on the
        unit's gated clock puts two gates in series: a level more than its
@@ -344,4 +349,4 @@ its RTL was written. The reviewer found six serious cases.
        inside a unit is gated in release 1.1.
      - The clock-tree stage fails if a local gate is found behind another
        gate
-     - Open until the release run
+     - Passed on run release_11: the stage's checks passed

@@ -383,18 +383,18 @@ In a hierarchy the drops of the levels add, so the block's drop and the chip
 grid's own drop to the block's M9 pins share the 3%. The release's drop on
 each rail, the share of the 3% that it uses and the rest that it leaves to
 the chip grid are in ``doc/report.rst`` (Static IR drop); the chip grid keeps
-its own drop to the block's pins within that rest. In run release_9 sign-off
-read 2.87% on VDD (20.1 mV) and 2.54% on VSS (17.8 mV), at 78.37 mW for the
-whole block, of which the ten macros draw 31.77 mW. The block uses 96% of
-the limit on VDD and 85% on VSS, and leaves the chip grid 0.13% (0.9 mV) on
-VDD and 0.46% (3.2 mV) on VSS.
+its own drop to the block's pins within that rest. In run release_11 (release 1.1) sign-off
+read 2.48% on VDD (17.3 mV) and 2.42% on VSS (16.9 mV), at 68.03 mW for the
+whole block, of which the ten macros draw 31.76 mW. The block uses 83% of
+the limit on VDD and 81% on VSS, and leaves the chip grid 0.52% (3.7 mV) on
+VDD and 0.58% (4.1 mV) on VSS.
 
-The worst nodes lie in the cell rows beside the query buffer, where the
-follow-pin rails end at the macro's halo and are fed from one strap only
-(``make ir-layers``, ``runs/flow/release_9_ir_layers.txt``). About half of
-each of the two worst drops lies on those M1 and M2 rails (11.2 of 20.0 mV on
-VDD, 8.3 of 17.6 mV on VSS) and 2.5 to 2.6 mV in the via stack up to M5; M7
-to M9 and their vias carry 0.2 and 1.1 mV of them.
+The worst nodes are two clock spine buffers of the trunk, one in the
+core west of the centre (``clk_spine_8``, at 86.7, 75.9 um) and one in
+the south strip (``clk_spine_12``, at 159.1, 15.1 um). More than half of
+each drop lies on the M1 and M2 rails beside the buffer (9.8 of 17.2 mV on VDD, 12.5
+of 16.8 mV on VSS; ``make ir-layers`` on the same database,
+``runs/flow/gated_full_5_ir_layers.txt``).
 
 Macro power
 -----------
@@ -403,8 +403,8 @@ The specification assumes the power below for each macro (``doc/plan.rst``,
 Power grid), 18.2 mW for the ten. The kit's Liberty models give each of
 these macros more, 3.16 to 3.20 mW with its clock running at 1.125 GHz, and
 sign-off judges power and IR drop at the models' figures
-(``signoff/seguidilla_attn.limits.toml``): 31.77 mW for the ten macros in
-run release_9. The block's drop was judged at a load heavier than the
+(``signoff/seguidilla_attn.limits.toml``): 31.76 mW for the ten macros in
+run release_11. The block's drop was judged at a load heavier than the
 specification's, so it holds at the figures below as well.
 ``doc/report.rst`` (Power) lists the power that sign-off gave each macro
 and flags any macro whose power there is below the specification's figure.
@@ -496,3 +496,45 @@ the slow corner's delays. The arcs count from the clock pin, and each
 model's comment gives each clock's mean arrival at the registers, from which
 the port budgets count. The supply ports are ``pg_pin`` groups at the
 corner's voltage.
+
+
+Changes in release 1.1
+======================
+
+Release 1.1 (commit e3b6f31, run release_11) gates the clocks of held
+register groups (see `Clocking`_). The ports, their budgets, the clocks,
+the resets and the function at the ports are those of release 1.0 (commit
+0d0a626, run release_9). For the chip, the changes are these.
+
+Outline and pins
+   ``flow/tcl/floorplan.tcl`` sizes the outline from the synthesized cell
+   area, which release 1.1 lowers (73,143 to 70,376 cells, since a gated
+   register needs no hold multiplexer). The LEF ``SIZE`` is 276.106 x
+   207.04 um against 277.186 x 207.85 um. Every pin keeps its edge, layer
+   and range (see `Pins`_), but the placer chose new places within the
+   ranges: ``fill_data`` bits moved by up to 37.2 um and ``res_data`` bits
+   by up to 33.8 um along their edges, and the west-edge pins 0.86 um south
+   with the outline. The chip must take the new abstract.
+
+Power
+   Sign-off's power on the workload at TT is 68.03 mW against 78.37 mW. The
+   standard cells draw 36.27 mW against 46.60 mW (clock network 11.00 against
+   15.57, registers 14.18 against 19.88), and the ten macros 31.76 mW as
+   before. The static drop is 2.48% on VDD and 2.42% on VSS against 2.87%
+   and 2.54%, so the chip grid's share of the 3% grows to 0.52% on VDD and
+   0.58% on VSS. The registers behind the new gates take a clock edge only
+   when they load, so the block's clock power depends more on its traffic
+   than release 1.0's did.
+
+Clock arrival
+   The mean ``clk`` arrival at the registers, from which the port budgets
+   count, is 275.1 ps at SS and 203.5 ps at FF against 276.7 and 206.1 ps
+   (the timing models' comments); the ``pclk`` arrival is 53.8 and 39.0 ps
+   against 51.9 and 37.1 ps. Insertion delay at SS is 336.9 ps against
+   344.4 ps, with skew 59.9 ps against 59.1 ps.
+
+Timing models
+   Both Liberty models are rebuilt from the release's database. Every port
+   figure of the FF model still fits its budget (``make views-check``). The
+   chip must load the new models with the new abstract, since the arcs count
+   from a changed clock tree.

@@ -1386,7 +1386,9 @@ write-data slices read up to 371.7 ps. With the trunk and gates above, the
 write-data slices read at most 327.5 ps on the global routes of run
 ``gated_trial_6`` and the latest sink of all 338.4 ps (an ungated
 write-enable register of the V ring), so the write-data registers stay
-gated (``runs/records/gated_trial_2.rst``).
+gated (``runs/records/gated_trial_2.rst``). On the release run
+(``release_11``) the latest sink of all, extracted, is a falling-edge
+write-data register of the query buffer at 336.9 ps at SS.
 
 
 .. _power:
@@ -1618,7 +1620,11 @@ Four rules hold for every local gate:
   old load enable was 1, so removing the hold multiplexer changes no value.
 
 Removing the hold multiplexers took the synthesized netlist from 73,143 to
-70,462 cells.
+70,462 cells (70,376 at release 1.1, commit e3b6f31). On the release run
+(``release_11``) the standard cells drew 36.27 mW on the workload: 11.00 mW
+in the clock network and 14.18 mW in the registers, against 15.57 and 19.88
+mW at release 1.0, with the combinational cells unchanged at 11.08 mW
+(``runs/power/release_11_groups.txt``).
 
 Power grid
 ==========

@@ -34,3 +34,4 @@ gated_full_3,2026-12-23 02:31,b0753d5,16,final database; partial sign-off,+47.3 
 gated_full_4,2026-12-23 04:25,20e7c7f,16,ECO (failed),+46.2 (extracted SS before the ECO),0,-2.7 (extracted FF before the ECO),0,"0 router markers after 7 passes; ECO route 108 markers after 30 passes, stage failed",,,"49 leaf trims made BUFx24; the ECO's retry after DRT-1231 left 108 M1 and M2 spacing markers at 58 clock nets that kept the tree builder's double-spacing rule; no final database, views or sign-off"
 gated_full_5,2026-12-23 07:48,999cfff,16,final database; sign-off of all but the function checks,+47.2 (sign-off SS),0,+4.4 (sign-off FF),0,0 router markers after 8 passes and after both ECO routes; DRC none on the default windows,72283,10743,"every clock net but the trunk on the default rule; ECO route converged; sign-off clocks pass (slew 55.3 ps at TT); insertion 336.9 ps at SS, skew 59.9 ps; power 68.03 mW, standard cells 36.27 mW (goal 40.0); IR 2.48% VDD, 2.42% VSS; views committed (6478319)"
 release_10,2026-12-23 08:13,6478319,16,sign-off (make signoff; signoff --release),+47.2 (sign-off SS),0,+4.4 (sign-off FF),0,"0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2",72283,10743,"a clean clone of 6478319 in one uninterrupted make signoff from an empty build (1 h 41 min); SIGNOFF PASS, 29 passed; --release PASS; mutants 28 of 30 with a survivor that a bench run catches, so not release 1.1; power 68.03 mW, standard cells 36.27 mW (goal 40.0); databases equal to gated_full_5's"
+release_11,2026-12-23 10:13,e3b6f31,16,sign-off (make signoff; signoff --release),+47.2 (sign-off SS),0,+4.4 (sign-off FF),0,"0 router markers after 8 passes and after both ECO routes; sign-off routing: no marker; drc: none on the default windows and seeds 1 and 2",72283,10743,"release 1.1: a clean clone of e3b6f31 in one uninterrupted make signoff from an empty build (1 h 34 min); SIGNOFF PASS, 29 passed; --release PASS; power 68.03 mW, standard cells 36.27 mW (goal 40.0); mutants 29 of 30; final database equal to release_10's"

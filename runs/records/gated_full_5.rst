@@ -60,7 +60,8 @@ two items passed::
     goals cell_power_mw 36.269 (at most 40)
 
 Power 68.03 mW on the workload at TT: macros 31.76, standard cells 36.27
-(clock 11.00, sequential 14.18, combinational 11.08, leakage 1.57). IR drop
+(clock 11.00, sequential 14.18, combinational 11.08); leakage 1.57 mW
+in all, of which the macros give 1.29. IR drop
 2.48% on VDD (17.3 mV at ``clk_spine_8``) and 2.42% on VSS (16.9 mV at
 ``clk_spine_12``). DRC found no marker on the default windows.
 
