@@ -123,11 +123,12 @@ stays open until every run that covers it has passed.
      - Bench run ``backpressure``
      - Passed on commit 13d4fe2
    * - m2
-     - Eight key cubes of one bank in a row keep it busy for 4,096 cycles,
-       not 512, and a waiting fill blocks every later fill.
+     - Eight key cubes of one bank in a row keep it busy for 4,096 cycles at
+       width 32, not 512, and a waiting fill blocks every later fill.
      - Minor
      - Slot s lies in bank s mod 4 with allocation spread over the banks,
-       the bound is 8 x 512 cycles, and the next Q cube is requested first.
+       the bound is 8 x 512 cycles at width 32 and 8 x 1,024 at width 16,
+       and the next Q cube is requested first.
      - Bench runs ``backpressure`` and ``extents``
      - Passed on commit 13d4fe2
    * - m3

@@ -190,7 +190,7 @@ Power-up order
 #. ``clk`` and ``pclk`` running, since each synchronizer takes its reset
    from its own clock.
 #. ``presetn`` low for at least 8 ``pclk`` cycles. ``rst_n`` stays low until
-   ``presetn`` has been low for at least two rising edges of the running
+   ``presetn`` has been low for at least three rising edges of the running
    ``pclk``, and for at least 8 ``clk`` cycles. The core reads the APB
    side's handshake registers as soon as it leaves reset; without this order
    it can sample their power-up state and start a walk that nobody
@@ -220,21 +220,30 @@ Edges are counted as in :ref:`resets`: edge 1 is the first rising edge of
        the first START. Outstanding requests are forgotten, and a request
        or result beat that was waiting at its port is withdrawn.
      - Every access is answered with ``apb_pready = 1``, and ``EXTENT``
-       keeps its value. From at most five ``pclk`` cycles after the fall
-       until at most eight after the rise, ``STATUS`` and ``DONE_COUNT``
-       read 0, and a START written then, including the first access after
-       the reset, is held (``BUSY`` reads 1) and starts the walk once the
-       core has left reset. A START written before the reset never starts a
-       walk after it.
+       keeps its value. Until at most five ``pclk`` cycles after the fall,
+       ``STATUS`` and ``DONE_COUNT`` read as without the reset, or 0. From
+       then until at most eight after the rise they read 0, and a START
+       written then is held (``BUSY`` reads 1) and starts the walk once the
+       core has left reset, unless an APB reset clears it first. The first
+       access after the reset lies in that window only for a reset of at
+       least five ``pclk`` cycles. A START written before the APB side sees
+       the reset is refused while ``BUSY`` still reads 1 from the walk, and
+       is otherwise cleared or held; ``BUSY`` shows which. A START written
+       before the reset never starts a walk after it.
    * - ``presetn`` alone
      - Not affected; a running walk continues to its end with the extents
        it sampled at its start.
-     - ``apb_pready`` is 0 during the reset and for at most four ``pclk``
-       cycles after the rise. The access in progress waits and completes
-       against the reset values. The first access reads ``EXTENT`` =
-       0x010101, and ``STATUS`` and ``DONE_COUNT`` as the core shows them.
-       A START or ABORT whose access completed before the fall takes
-       effect.
+     - ``apb_pready`` is 0 from the second rising ``pclk`` edge at which
+       ``presetn`` is sampled low until at most four ``pclk`` cycles after
+       the rise. An access that completes at the first or the second of
+       these edges takes place, but the reset can undo its effect. The
+       access in progress after them waits and completes against the reset
+       values. The first access reads ``EXTENT`` = 0x010101, and ``STATUS``
+       and ``DONE_COUNT`` as the core shows them. A START or ABORT that was
+       not held for a core reset takes effect if its access completed before
+       the fall. A START still held for a core reset is cleared, unless the
+       core has already taken it, which it can do only after ``rst_n`` has
+       risen; ``BUSY`` shows which.
    * - Both, as at power-up
      - As for ``rst_n`` alone.
      - As for ``presetn`` alone. Every register holds its reset value, and
@@ -259,7 +268,9 @@ Abort
 =====
 
 Software aborts a walk by writing ``CTRL`` (0x000) with bit 1, ABORT, while
-``STATUS.BUSY`` reads 1. The block then raises no new request, and a
+``STATUS.BUSY`` reads 1. The block raises no new request later than three
+``pclk`` cycles after the write completes, or, if the walk's START is held
+in a core reset, three ``pclk`` cycles after that reset's window ends, and a
 ``req_valid`` that is already 1 stays 1 until ``req_ready`` takes it. Every
 fill word of every accepted request is still accepted and dropped, also for
 a request taken after the ABORT. Every query cube whose last key cube had

@@ -37,7 +37,10 @@ Ports
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``.
+     - APB clock, 10 ns, asynchronous to ``clk``. It may stop between APB
+       accesses. An access that completes before the fourth rising edge
+       after it restarts can read ``STATUS`` and ``DONE_COUNT`` as they were
+       before the stop.
    * - ``presetn``
      - in
      - 1
@@ -313,7 +316,8 @@ unmapped.
      - None.
    * - Write ``CTRL`` with START, while the core is in reset
      - 0
-     - Held, and the walk starts once the core has left reset.
+     - Held, and the walk starts once the core has left reset, unless an
+       APB reset clears it first (see :ref:`resets`).
    * - Write ``CTRL`` with START and ABORT
      - 1
      - None.
@@ -359,13 +363,19 @@ until BUSY falls, and it never reads 1 while BUSY reads 0.
 
 ``DONE_COUNT`` counts the query cubes whose 128 beats have all been accepted
 at the result port since the last start. It reads 0 from the first access
-after a START write and follows the core with a delay of a few pclk cycles.
-It is carried as a Gray code, so a read while it increments returns either
-the old or the new count. ``BUSY`` falls no earlier than 16 ``clk`` cycles
-after the last increment of a walk, so once a read has returned
-``BUSY = 0`` at the end of a walk, ``DONE_COUNT`` holds the walk's final
-count. It never wraps, since a walk has at most 255\ :sup:`3` query cubes,
-which is less than 2\ :sup:`24`.
+after a START write. It is carried as a Gray code, so a read while it
+increments returns either the old or the new count. It never wraps, since a
+walk has at most 255\ :sup:`3` query cubes, which is less than
+2\ :sup:`24`.
+
+``STATUS`` and ``DONE_COUNT`` follow the core with a delay of at most five
+pclk cycles. ``BUSY`` falls no earlier than 16 ``clk`` cycles after the last
+increment of a walk, so once a read has returned ``BUSY = 0`` at the end of
+a walk, ``DONE_COUNT`` holds the walk's final count. The core's busy falls
+16 to 20 ``clk`` cycles after the last increment. An ABORT write holds
+``BUSY`` at 1 for at most eight pclk cycles, also when it comes as the walk
+ends. After an abort, the core's busy falls at most 1,000 ``clk`` cycles
+after the later of the ABORT write and the last transfer at the ports.
 
 The core samples ``EXTENT`` once, when it accepts the start. Writes to it are
 refused while ``BUSY`` reads 1, so it cannot change under a running walk.
@@ -380,8 +390,11 @@ X x Y x Z query cubes, and ``DONE_COUNT`` ends at X x Y x Z.
 
 An ABORT stops a walk in an orderly way that keeps both neighbours aligned:
 
-* The block raises no new request. A ``req_valid`` that is already 1 stays 1
-  with its data until ``req_ready`` takes it.
+* The block raises no new request later than three pclk cycles after the
+  ABORT write completes, or, if the walk's START is held in a core reset,
+  later than three pclk cycles after that reset's window ends (at most
+  eight pclk cycles after ``rst_n`` rises, see :ref:`resets`). A ``req_valid`` that is
+  already 1 stays 1 with its data until ``req_ready`` takes it.
 * Every fill word of every accepted request is still accepted and then
   dropped, including the words of a request taken after the ABORT.
 * Every query cube whose last key cube had begun when the core saw the abort
@@ -445,33 +458,42 @@ same reset (see :ref:`integration`).
 
 The APB side keeps running and answers every access with ``apb_pready = 1``.
 ``EXTENT`` keeps its value. The APB side sees the reset at most five pclk
-cycles after ``rst_n`` falls. It then clears a pending START or ABORT, so a
-START written before the reset never starts a walk after it. From then until
-the core has left reset and the APB side has seen it, ``STATUS`` and
-``DONE_COUNT`` read 0. This window ends at most eight pclk cycles after
-``rst_n`` rises.
+cycles after ``rst_n`` falls. Until then, ``STATUS`` and ``DONE_COUNT`` read
+as without the reset, or 0. The APB side then clears a pending START or
+ABORT, so a START written before the reset never starts a walk after it.
+From then until the core has left reset and the APB side has seen it,
+``STATUS`` and ``DONE_COUNT`` read 0. This window ends at most eight pclk
+cycles after ``rst_n`` rises.
 
-A START written in this window, including the first access after the reset,
-is accepted and held. ``BUSY`` then reads 1, and the walk starts with the
-current ``EXTENT`` once the core has left reset. A START written between the
-fall of ``rst_n`` and the moment the APB side sees the reset is either
-cleared with the pending requests or held, and ``BUSY`` shows which. After
-the reset, with no START held, ``BUSY`` and ``DONE_COUNT`` read 0.
+A START written in this window is accepted and held. ``BUSY`` then reads 1,
+and the walk starts with the current ``EXTENT`` once the core has left
+reset. The first access after the reset lies in the window only for a reset
+of at least five pclk cycles. A START written between the fall of ``rst_n``
+and the moment the APB side sees the reset is refused with
+``apb_pslverr = 1`` while ``BUSY`` still reads 1 from the walk, and is
+otherwise either cleared with the pending requests or held, as ``BUSY``
+shows. An APB reset clears a START still held for a core reset, unless the
+core has already taken it, which it can do only after ``rst_n`` has risen.
+``BUSY`` shows which. After the reset, with no START held, ``BUSY`` and
+``DONE_COUNT`` read 0.
 
 APB reset alone
 ---------------
 
 An APB reset returns the APB registers to their reset values, so ``EXTENT``
 reads 0x010101, and clears the start and abort requests. ``apb_pready`` is 0
-while the APB domain is in reset and for at most four pclk cycles after
-``presetn`` rises. An access in progress waits and completes after that
-against the reset values.
+from the second rising pclk edge at which ``presetn`` is sampled low until
+at most four pclk cycles after ``presetn`` rises. An access that completes
+at the first or the second of these edges takes place, but the reset can
+undo its effect. An access in progress after them waits and completes after
+the reset against the reset values.
 
 A running walk continues to its end with the extents that it sampled at its
-start, and the streaming ports are not affected. A START or ABORT whose
-access completed before ``presetn`` fell takes effect. The first access after
-the reset reads ``EXTENT`` = 0x010101, and ``STATUS`` and ``DONE_COUNT`` as
-the core shows them, so ``BUSY`` reads 1 while the walk is still running.
+start, and the streaming ports are not affected. A START or ABORT that was
+not held for a core reset takes effect if its access completed before
+``presetn`` fell. The first access after the reset reads ``EXTENT`` =
+0x010101, and ``STATUS`` and ``DONE_COUNT`` as the core shows them, so
+``BUSY`` reads 1 while the walk is still running.
 
 Both resets
 -----------
@@ -479,8 +501,8 @@ Both resets
 When both domains are reset together, for example at power-up, every
 register takes its reset value. At power-up the core side reads the APB
 side's handshake registers as soon as the core leaves reset, so ``rst_n``
-must stay low until ``presetn`` has been low for at least two rising edges
-of a running ``pclk``. Otherwise the core can sample the APB side's
+must stay low until ``presetn`` has been low for at least three rising
+edges of a running ``pclk``. Otherwise the core can sample the APB side's
 power-up state and start a walk that nobody requested. After both domains
 have taken their reset, the release order is free. A START written
 after the APB domain has left reset and before the core has is held, and
@@ -497,8 +519,9 @@ Requests that meet
    * - Case
      - Outcome
    * - Fill write and ring read on one bank in one cycle
-     - The read proceeds and the write waits. A fill waits at most 8 x 512
-       cycles for reads of its bank, and ``fill_ready`` can fall meanwhile.
+     - The read proceeds and the write waits. A fill waits at most the reads
+       of eight key cubes of its bank, 8 x 512 cycles at width 32 and
+       8 x 1,024 at width 16, and ``fill_ready`` can fall meanwhile.
    * - Fill write of the next Q cube and reads of the query buffer
      - The filling half is never the half being read. The write waits only
        in the cycles in which the other half is read.
@@ -529,10 +552,17 @@ Requests that meet
        the number of delivered query cubes once ``BUSY`` reads 0.
    * - START as a core reset begins
      - A START completed before ``rst_n`` fell never starts a walk after the
-       reset. A START written after that is either cleared, and ``BUSY``
-       reads 0, or held until the core has left reset, and ``BUSY`` reads 1.
+       reset. A START written after that and before the APB side sees the
+       reset is refused while ``BUSY`` still reads 1 from the walk.
+       Otherwise it is either cleared, and ``BUSY`` reads 0, or held until
+       the core has left reset, and ``BUSY`` reads 1.
    * - START or ABORT as an APB reset begins
-     - It takes effect if its access completed before ``presetn`` fell.
+     - It takes effect if its access completed before ``presetn`` fell,
+       unless it is a START held for a core reset. An APB reset clears such
+       a START unless the core has already taken it, and ``BUSY`` shows
+       which. An access that completes at the first or the second rising
+       edge at which ``presetn`` is sampled low takes place, but the reset
+       can undo it.
    * - Read of ``DONE_COUNT`` as it increments
      - Returns the old or the new count.
    * - Request and fill ports

@@ -487,12 +487,14 @@ when both its K and V cubes are filled.
 A fill write waits while its bank is read, because reads have priority. The
 K reads of a row take one slot, and therefore one bank, every cycle, and the
 rows of a key cube run back to back, so a key cube keeps its bank busy for
-512 cycles. In the worst case eight key cubes of one bank are processed in a
-row and a fill into that bank waits 8 x 512 = 4,096 cycles. The fill unit
-writes in request order, so a waiting write also holds back later fills, and
-``fill_ready`` falls once the skid buffer is full. This cannot deadlock. The
-sequencer reads only filled cubes, and when it waits for a fill it reads
-nothing, so the bank becomes free.
+512 cycles at width 32. At width 16 each K and V word is read in two
+slices, and a key cube keeps its bank busy for 1,024 cycles. In the worst
+case eight key cubes of one bank are processed in a row and a fill into that
+bank waits 8 x 512 = 4,096 cycles at width 32 and 8 x 1,024 = 8,192 cycles
+at width 16. The fill unit writes in request order, so a waiting write also
+holds back later fills, and ``fill_ready`` falls once the skid buffer is
+full. This cannot deadlock. The sequencer reads only filled cubes, and when
+it waits for a fill it reads nothing, so the bank becomes free.
 
 The query buffer is one macro with two halves. The next Q cube is requested
 before any K or V cube of the next window and goes into the half that the
@@ -1025,7 +1027,10 @@ which happens only after the pclk side has seen the flag clear. The requests
 cleared at the first sight of the flag have long reached the core by then,
 so a walk never starts from a request written before the reset. A START
 written while the flag is seen is a new request, and the pclk side holds it
-until the core has left reset.
+until the core has left reset. An APB reset in that time clears it, unless
+the core has already taken it, since the APB reset returns ``EXTENT`` to
+0x010101 and a START kept past it would run with extents that software
+never wrote.
 
 The completed-cube count is kept in the core as a 24-bit Gray code,
 synchronized by two flops in pclk and converted back. Three ordering rules
