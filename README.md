@@ -37,7 +37,10 @@ passed in the same way, but left a mutant of the result port's buffer that
 a bench run can catch; e3b6f31 adds that run (`+test=backpressure
 +verilator+seed+2` in `design.json`) and changes nothing else
 (`runs/records/release_10.rst`). Every figure in this section and in the table below is from
-run `release_11` on commit e3b6f31, unless another run is named.
+run `release_11` on commit e3b6f31, unless another run is named. Commits
+after e3b6f31 change documents and run records only, so the block, its
+views and these figures are unchanged, and the documents on main
+(`doc/interface.rst`, `doc/integration.rst`) apply to release 1.1.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
