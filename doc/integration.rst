@@ -224,9 +224,10 @@ Edges are counted as in :ref:`resets`: edge 1 is the first rising edge of
        ``STATUS`` and ``DONE_COUNT`` read as without the reset, or 0. From
        then until at most eight after the rise they read 0, and a START
        written then is held (``BUSY`` reads 1) and starts the walk once the
-       core has left reset, unless an APB reset clears it first. The first
-       access after the reset lies in that window only for a reset of at
-       least five ``pclk`` cycles. A START written before the APB side sees
+       core has left reset; ``presetn`` must not fall from three ``pclk``
+       cycles before the rise until eight after it (see the ``presetn``
+       row). The first access after the reset lies in that window only for
+       a reset of at least five ``pclk`` cycles. A START written before the APB side sees
        the reset is refused while ``BUSY`` still reads 1 from the walk, and
        is otherwise cleared or held; ``BUSY`` shows which. A START written
        before the reset never starts a walk after it.
@@ -241,9 +242,10 @@ Edges are counted as in :ref:`resets`: edge 1 is the first rising edge of
        values. The first access reads ``EXTENT`` = 0x010101, and ``STATUS``
        and ``DONE_COUNT`` as the core shows them. A START or ABORT that was
        not held for a core reset takes effect if its access completed before
-       the fall. A START still held for a core reset is cleared, unless the
-       core has already taken it, which it can do only after ``rst_n`` has
-       risen; ``BUSY`` shows which.
+       the fall. While a START is held for a core reset, ``presetn`` must
+       not fall from three ``pclk`` cycles before ``rst_n`` rises until
+       eight ``pclk`` cycles after it. An APB reset that begins earlier
+       clears the START, and ``BUSY`` reads 0.
    * - Both, as at power-up
      - As for ``rst_n`` alone.
      - As for ``presetn`` alone. Every register holds its reset value, and

@@ -316,8 +316,9 @@ unmapped.
      - None.
    * - Write ``CTRL`` with START, while the core is in reset
      - 0
-     - Held, and the walk starts once the core has left reset, unless an
-       APB reset clears it first (see :ref:`resets`).
+     - Held, and the walk starts once the core has left reset.
+       ``presetn`` must not fall while the core leaves reset (see
+       :ref:`resets`).
    * - Write ``CTRL`` with START and ABORT
      - 1
      - None.
@@ -472,9 +473,11 @@ of at least five pclk cycles. A START written between the fall of ``rst_n``
 and the moment the APB side sees the reset is refused with
 ``apb_pslverr = 1`` while ``BUSY`` still reads 1 from the walk, and is
 otherwise either cleared with the pending requests or held, as ``BUSY``
-shows. An APB reset clears a START still held for a core reset, unless the
-core has already taken it, which it can do only after ``rst_n`` has risen.
-``BUSY`` shows which. After the reset, with no START held, ``BUSY`` and
+shows. While a START is held for a core reset, ``presetn`` must not fall
+from three pclk cycles before ``rst_n`` rises until eight pclk cycles after
+it. An APB reset that begins earlier clears the START, and ``BUSY`` reads 0.
+One that begins later finds the walk started with the ``EXTENT`` written
+before the START. After the reset, with no START held, ``BUSY`` and
 ``DONE_COUNT`` read 0.
 
 APB reset alone
@@ -491,8 +494,11 @@ the reset against the reset values.
 A running walk continues to its end with the extents that it sampled at its
 start, and the streaming ports are not affected. A START or ABORT that was
 not held for a core reset takes effect if its access completed before
-``presetn`` fell. The first access after the reset reads ``EXTENT`` =
-0x010101, and ``STATUS`` and ``DONE_COUNT`` as the core shows them, so
+``presetn`` fell. While a START is held for a core reset, ``presetn`` must
+not fall from three pclk cycles before ``rst_n`` rises until eight pclk
+cycles after it, and an APB reset that begins earlier clears the START, as
+under Core reset alone above. The first access after the reset reads
+``EXTENT`` = 0x010101, and ``STATUS`` and ``DONE_COUNT`` as the core shows them, so
 ``BUSY`` reads 1 while the walk is still running.
 
 Both resets
@@ -558,9 +564,10 @@ Requests that meet
        the core has left reset, and ``BUSY`` reads 1.
    * - START or ABORT as an APB reset begins
      - It takes effect if its access completed before ``presetn`` fell,
-       unless it is a START held for a core reset. An APB reset clears such
-       a START unless the core has already taken it, and ``BUSY`` shows
-       which. An access that completes at the first or the second rising
+       unless it is a START held for a core reset. While such a START is
+       held, ``presetn`` must not fall from three pclk cycles before
+       ``rst_n`` rises until eight pclk cycles after it. An APB reset that
+       begins earlier clears the START, and ``BUSY`` reads 0. An access that completes at the first or the second rising
        edge at which ``presetn`` is sampled low takes place, but the reset
        can undo it.
    * - Read of ``DONE_COUNT`` as it increments

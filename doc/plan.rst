@@ -1027,10 +1027,15 @@ which happens only after the pclk side has seen the flag clear. The requests
 cleared at the first sight of the flag have long reached the core by then,
 so a walk never starts from a request written before the reset. A START
 written while the flag is seen is a new request, and the pclk side holds it
-until the core has left reset. An APB reset in that time clears it, unless
-the core has already taken it, since the APB reset returns ``EXTENT`` to
-0x010101 and a START kept past it would run with extents that software
-never wrote.
+until the core has left reset. An APB reset that begins at least three
+pclk cycles before ``rst_n`` rises clears it, since the APB reset returns
+``EXTENT`` to 0x010101 and a START kept past it would run with extents that
+software never wrote. While the START is held, ``presetn`` must not fall
+from three pclk cycles before ``rst_n`` rises until eight after it. The
+APB reset clears ``start_req`` and ``rst_flag_ack`` at one pclk edge, and
+they reach the core through separate synchronizer flops, so a core that has
+already cleared its flag can see the acknowledge fall first and take the
+START with ``EXTENT`` at its reset value.
 
 The completed-cube count is kept in the core as a 24-bit Gray code,
 synchronized by two flops in pclk and converted back. Three ordering rules
