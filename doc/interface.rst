@@ -498,8 +498,8 @@ not held for a core reset takes effect if its access completed before
 not fall from three pclk cycles before ``rst_n`` rises until eight pclk
 cycles after it, and an APB reset that begins earlier clears the START, as
 under Core reset alone above. The first access after the reset reads
-``EXTENT`` = 0x010101, and ``STATUS`` and ``DONE_COUNT`` as the core shows them, so
-``BUSY`` reads 1 while the walk is still running.
+``EXTENT`` = 0x010101, and ``STATUS`` and ``DONE_COUNT`` as the core shows
+them, so ``BUSY`` reads 1 while the walk is still running.
 
 Both resets
 -----------
@@ -567,9 +567,9 @@ Requests that meet
        unless it is a START held for a core reset. While such a START is
        held, ``presetn`` must not fall from three pclk cycles before
        ``rst_n`` rises until eight pclk cycles after it. An APB reset that
-       begins earlier clears the START, and ``BUSY`` reads 0. An access that completes at the first or the second rising
-       edge at which ``presetn`` is sampled low takes place, but the reset
-       can undo it.
+       begins earlier clears the START, and ``BUSY`` reads 0. An access
+       that completes at the first or the second rising edge at which
+       ``presetn`` is sampled low takes place, but the reset can undo it.
    * - Read of ``DONE_COUNT`` as it increments
      - Returns the old or the new count.
    * - Request and fill ports
